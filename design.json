@@ -33,7 +33,9 @@
     "inc": [],
     "data": ["tests/cases"],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": ["+test=workload", "+test=bubbles", "+test=extremes", "+test=config",
+                 "+test=realign", "+test=pin_reset", "+test=datapath_reset",
+                 "+test=response_full", "+test=polls", "+test=case_mixed"]
   },
   "spec": "doc/specification.rst",
   "model": "model/ilv_model.py",

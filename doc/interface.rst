@@ -101,7 +101,8 @@ them. A configuration word does not count as a data word.
 
 One 16-symbol group is delivered in each cycle with ``map_valid`` = 1. The
 link has no ready signal and never stalls. A frame is 512 groups in 512
-consecutive cycles, and ``map_first`` marks its group 0. The symbol order and
+consecutive cycles, and ``map_first`` marks its group 0. Only a reset can
+cut a frame short. ``map_first`` is 0 whenever ``map_valid`` is 0. The symbol order and
 bit levels are given in the specification (section 3.5). The latency from
 the acceptance of a frame's last word to its ``map_first`` is fixed.
 
@@ -151,7 +152,7 @@ The configuration unit takes one word from the queue each quarter cycle.
 A response word is transferred in each ``clk_core`` cycle in which
 ``rsp_valid`` and ``rsp_ready`` are both 1. ``rsp_valid`` stays 1 and the word
 stays unchanged until it is taken. Every packet produces one response,
-and ``rsp_last`` marks its last word.
+and ``rsp_last`` marks its last word. ``rsp_last`` is 0 whenever ``rsp_valid`` is 0.
 
 5.1 Response header
 -------------------
@@ -199,7 +200,9 @@ Code    Name                  Cause
 ======  ==========================================================
 
 A rejected table write increments ``table_rejects``, and an executed one
-``table_writes``.
+``table_writes``. An entry index not below E is reported as BAD_ENTRY
+whatever the payload holds. Table-write, control and error responses are
+one word long.
 
 5.4 Response storage
 --------------------
@@ -229,6 +232,12 @@ then the payload                            the next configuration word.
 Packet during reset                         Not accepted: ``enc_ready`` is 0.
 Status read and a counter update in the     The response holds the value before or after the
 same cycle                                  update. The order is free.
+Counter clear and a counter update in the   The counter reads 0 or 1 afterwards. The order is
+same quarter cycle                          free.
+Response produced in the cycle in which     The free space counts the word or not, so a response
+the receiver takes a word                   that fits only with that word may be dropped. The
+                                            order is free. Every packet still gives exactly one
+                                            delivered or one dropped response.
 Response produced while the queue is full   Dropped whole and counted (section 5.4).
 Early ``enc_first`` and the prefetch        Groups 0 to 3 read entries 0 to 3 directly, so the
                                             new frame is split by the right entries.

@@ -137,8 +137,11 @@ the same phase one amplitude row of group g and two of group g+1 wait
 together. The testbench checks that neither queue overflows or
 underflows.
 
-When the first word of a frame enters the packers, rows that are not yet
-committed (those of a frame cut short by an early ``enc_first``) are
+The queue takes and gives rows in the same cycle when it is full, which
+the first case above needs in the cycle of group g's first pair.
+
+When the first word of a frame enters the packers, both fill levels and
+partial rows are cleared, and rows that are not yet committed (those of a frame cut short by an early ``enc_first``) are
 removed from the queue. Committed rows keep their slots, so the last rows
 of the previous frame are still written.
 
@@ -315,9 +318,16 @@ The quarter domain loads the default table during those cycles with every
 entry's clock gate open.
 
 A datapath reset acts on the core data path and the half domain only. The
-quarter domain is never reset alone, and no reset acts on the half domain
-without the core data path. The reset controller holds the datapath reset
-for 8 core cycles and releases it at a quarter edge.
+configuration queue, the packet parse state and the ``enc_ready`` hold logic
+in the ingress belong to the pin reset alone, so a datapath reset never
+leaves the configuration queue in a false full state. The quarter domain
+is never reset alone, and no reset acts on the half domain without the
+core data path. The reset controller holds the datapath reset for at least
+8 core cycles and releases it at a quarter edge.
+
+A reset during output cuts the mapper frame short, so ``map_first`` can be
+followed by fewer than 512 groups. A word accepted in the two or three
+cycles between the fall of ``rst_n`` and the fall of ``enc_ready`` is lost.
 
 While any reset is active behind the encoder link, ``enc_ready`` is 0.
 ``map_valid`` is 0 while the data path is in reset and ``rsp_valid`` is 0
