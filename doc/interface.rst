@@ -234,8 +234,8 @@ Status read and a counter update in the     The response holds the value before 
 same cycle                                  update. The order is free.
 Counter clear and a counter update in the   The counter reads 0 or 1 afterwards. The order is
 same quarter cycle                          free.
-Response produced in the cycle in which     The free space counts the word or not, so a response
-the receiver takes a word                   that fits only with that word may be dropped. The
+Response produced within one quarter cycle  The free space counts the word or not, so a response
+of the receiver taking a word               that fits only with that word may be dropped. The
                                             order is free. Every packet still gives exactly one
                                             delivered or one dropped response.
 Response produced while the queue is full   Dropped whole and counted (section 5.4).

@@ -102,8 +102,9 @@ module ilv_ingress (
     // Hand-off registers
     // ==================================================================
 
-    // Port registers never face the divided clocks, so everything the
-    // quarter domain reads or sends is registered once more here.
+    // A port register must not face the divided clocks, so signals to and
+    // from the quarter domain pass through registers of their own. The
+    // wanted groups therefore change one edge after the ingress register.
 
     // Prefetch request for the group two ahead of the one starting
     always_ff @(posedge clk_core) begin
@@ -193,12 +194,13 @@ module ilv_ingress (
         end
     end
 
-    // The read pointer and config_idle change at the same quarter edge
-    // and are registered together, so they are seen as one state. The
+    // The read pointer and config_idle change at the same quarter edge and
+    // are registered together, so they are always seen as one state. The
     // configuration unit may lower config_idle at the edge that pops the
-    // payload or a quarter cycle later. The hold is therefore released
-    // only after config_idle was seen low with the payload gone from the
-    // queue, and then high, which neither case can show early.
+    // payload or one quarter cycle later, so an empty queue with
+    // config_idle high can be seen before the write has started. The hold
+    // is therefore released only after config_idle was seen low with the
+    // payload gone from the queue, and then high again.
     logic table_hold;
     logic table_hold_next;
     logic idle_low_seen;

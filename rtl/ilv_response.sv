@@ -31,10 +31,23 @@ module ilv_response (
     logic [3:0]       write_pointer;
     logic [3:0]       fetch_pointer;
     logic [3:0]       release_pointer;
+    logic [3:0]       release_seen;
     logic [3:0]       queue_used;
     logic             push_fits;
 
-    assign queue_used    = write_pointer - release_pointer;
+    // The free space is taken from a quarter copy of the release pointer.
+    // The drop decision then starts on quarter registers, because the
+    // subtraction, compare and drop count do not fit one core period. A
+    // word taken in the last quarter cycle may not count yet as free.
+    always_ff @(posedge clock_quarter) begin
+        if (reset_quarter) begin
+            release_seen <= 4'd0;
+        end else begin
+            release_seen <= release_pointer;
+        end
+    end
+
+    assign queue_used    = write_pointer - release_seen;
     assign response_free = 4'd8 - queue_used;
     assign push_fits     = response_push && {1'b0, response_length} <= response_free;
 

@@ -157,6 +157,9 @@ module ilv_row_queue (
                 else $error("row queue underflow at a write slot");
             assert (!group_done || pairs_owed == 2'(pair_pop))
                 else $error("write slots of two groups overlap");
+            assert (!group_done || (amp_next_stored - 3'(amp_committed) + 3'(pair_pop) == 3'd2
+                                    && sign_next_stored - 3'(sign_committed) + 3'(pair_pop) == 3'd2))
+                else $error("group %0d did not commit two rows of each stream", group_index);
         end
     end
 
@@ -173,8 +176,8 @@ module ilv_row_queue (
         slot_amp   <= amp_place[amp_head];
         slot_sign  <= sign_place[sign_head];
         slot_row   <= {pending_group, pairs_owed == 2'd1};
-        slot_last  <= pending_group == 7'd127 && pairs_owed == 2'd1;
-        slot_phase <= pending_phase;
+        slot_last  <= pair_pop && pending_group == 7'd127 && pairs_owed == 2'd1;
+        slot_phase <= pair_pop && pending_phase;
     end
 
 endmodule

@@ -55,6 +55,7 @@ module ilv_splitter (
         select_last  <= word_position == 2'd3;
         select_group <= word_group;
         select_data  <= word_data;
+
         source_direct  <= {4{group_start && group_direct}} & (4'b0001 << word_group[1:0]);
         source_slot    <= {2{group_start && !group_direct}} & (2'b01 << word_group[0]);
         source_latched <= {3{word_valid}} & {word_position == 2'd3, word_position == 2'd2, word_position == 2'd1};
@@ -64,8 +65,8 @@ module ilv_splitter (
     // Mask select
     // ==================================================================
 
-    // The table outputs are quarter registers. This stage only selects,
-    // so the registers behind it take the crossing with no logic after it.
+    // The table outputs are quarter registers. This stage only selects, so
+    // the crossing ends in the mask registers and the counts start there.
     logic [3:0][47:0] table_masks;
     logic [3:1][47:0] group_masks;
     logic [47:0]      word_mask;
@@ -160,10 +161,10 @@ module ilv_splitter (
     logic [191:0] count_data;
     logic [47:0]  count_mask;
     logic [143:0] local_shift;
-    logic [2:0][3:0]  ones_even;
-    logic [2:0][4:0]  ones_pair;
-    logic [2:0][3:0]  zeros_even;
-    logic [1:0][4:0]  zeros_pair;
+    logic [2:0][3:0] ones_even;
+    logic [2:0][4:0] ones_pair;
+    logic [2:0][3:0] zeros_even;
+    logic [1:0][4:0] zeros_pair;
 
     // Even blocks and block pairs, the first level of the offset sums
     always_ff @(posedge clk_core) begin
@@ -178,6 +179,7 @@ module ilv_splitter (
         count_data  <= mask_data;
         count_mask  <= mask;
         local_shift <= local_shift_next;
+
         ones_even[0]  <= block_ones[0];
         ones_even[1]  <= block_ones[2];
         ones_even[2]  <= block_ones[4];
@@ -282,10 +284,10 @@ module ilv_splitter (
     assign compacted_amp  = compact(compact_data, compact_mask, shift);
     assign compacted_sign = compact(compact_data, ~compact_mask, shift);
 
-    logic            pack_valid;
-    logic            pack_first;
-    logic            pack_last;
-    logic [6:0]      pack_group;
+    logic             pack_valid;
+    logic             pack_first;
+    logic             pack_last;
+    logic [6:0]       pack_group;
     logic [47:0][3:0] pack_amp;
     logic [47:0][3:0] pack_sign;
 
@@ -295,11 +297,11 @@ module ilv_splitter (
         end else begin
             pack_valid <= compact_valid;
         end
-        pack_first      <= compact_first;
-        pack_last       <= compact_last;
-        pack_group      <= compact_group;
-        pack_amp        <= compacted_amp;
-        pack_sign       <= compacted_sign;
+        pack_first <= compact_first;
+        pack_last  <= compact_last;
+        pack_group <= compact_group;
+        pack_amp   <= compacted_amp;
+        pack_sign  <= compacted_sign;
     end
 
     // ==================================================================
@@ -309,7 +311,8 @@ module ilv_splitter (
     // Both packers are empty at every group boundary. They are emptied as
     // a frame's first word enters this stage, so a frame cut short leaves
     // nothing behind.
-    logic             frame_entry;
+    logic frame_entry;
+
     assign frame_entry = compact_valid && compact_first;
 
     logic [5:0]       amp_fill;
