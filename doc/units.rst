@@ -94,7 +94,8 @@ removes uncommitted rows, then takes the rows of that cycle.
 
 In the second core cycle of a half cycle the registered slot output holds
 ``slot_valid``, ``slot_amp[255:0]``, ``slot_sign[127:0]``, ``slot_row[7:0]``,
-``slot_last`` (row 255) and ``slot_phase`` (``phase[0]`` of the cycle in which
+``slot_amp_amount[7:0]`` and ``slot_sign_amount[6:0]`` (the permuters'
+rotation amounts for that row), ``slot_last`` (row 255) and ``slot_phase`` (``phase[0]`` of the cycle in which
 the frame's last word left the packers). Each permuter adds one register
 stage and passes the side signals along.
 

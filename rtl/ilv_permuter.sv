@@ -1,32 +1,30 @@
 // ======================================================================
 // ilv_permuter.sv
-// Row rotation by a multiple of the row index
+// Row rotation by a precomputed amount
 // ======================================================================
 
 module ilv_permuter #(
-    parameter int WIDTH      = 256,
-    parameter int MULTIPLIER = 29
+    parameter int WIDTH  = 256,
+    parameter int LEVELS = 8
 ) (
-    input  logic             clock,
-    input  logic             reset,
+    input  logic              clock,
+    input  logic              reset,
 
-    input  logic             in_valid,
-    input  logic [7:0]       in_row,
-    input  logic [WIDTH-1:0] in_data,
-    input  logic [1:0]       in_side,
+    input  logic              in_valid,
+    input  logic [7:0]        in_row,
+    input  logic [LEVELS-1:0] in_amount,
+    input  logic [WIDTH-1:0]  in_data,
+    input  logic [1:0]        in_side,
 
-    output logic             out_valid,
-    output logic [7:0]       out_row,
-    output logic [WIDTH-1:0] out_data,
-    output logic [1:0]       out_side
+    output logic              out_valid,
+    output logic [7:0]        out_row,
+    output logic [WIDTH-1:0]  out_data,
+    output logic [1:0]        out_side
 );
-
-    // WIDTH is a power of two, so the modulo is a truncation
-    localparam int LEVELS = $clog2(WIDTH);
 
     logic [LEVELS-1:0] amount;
 
-    assign amount = LEVELS'(16'(in_row) * 16'(MULTIPLIER));
+    assign amount = in_amount;
 
     // Low amount bits settle first, so the rotator takes them first
     logic [LEVELS:0][WIDTH-1:0] level;

@@ -20,6 +20,8 @@ module ilv_row_queue (
     output logic [255:0]         slot_amp,
     output logic [127:0]         slot_sign,
     output logic [7:0]           slot_row,
+    output logic [7:0]           slot_amp_amount,
+    output logic [6:0]           slot_sign_amount,
     output logic                 slot_last,
     output logic                 slot_phase
 );
@@ -167,6 +169,17 @@ module ilv_row_queue (
     // Slot register
     // ==================================================================
 
+    // Permuter rotation amounts, computed ahead of the slot register
+    // because the multiply and the select fanout do not fit in front of
+    // the rotators
+    logic [7:0] pop_row;
+    logic [7:0] pop_amp_amount;
+    logic [6:0] pop_sign_amount;
+
+    assign pop_row         = {pending_group, pairs_owed == 2'd1};
+    assign pop_amp_amount  = 8'(16'(pop_row) * 16'd29);
+    assign pop_sign_amount = 7'(16'(pop_row) * 16'd13);
+
     always_ff @(posedge clk_core) begin
         if (reset_data) begin
             slot_valid <= 1'b0;
@@ -175,7 +188,9 @@ module ilv_row_queue (
         end
         slot_amp   <= amp_place[amp_head];
         slot_sign  <= sign_place[sign_head];
-        slot_row   <= {pending_group, pairs_owed == 2'd1};
+        slot_row         <= pop_row;
+        slot_amp_amount  <= pop_amp_amount;
+        slot_sign_amount <= pop_sign_amount;
         slot_last  <= pair_pop && pending_group == 7'd127 && pairs_owed == 2'd1;
         slot_phase <= pair_pop && pending_phase;
     end

@@ -152,26 +152,30 @@ module lucknow_ilv #(
     logic [255:0]        slot_amp;
     logic [127:0]        slot_sign;
     logic [7:0]          slot_row;
+    logic [7:0]          slot_amp_amount;
+    logic [6:0]          slot_sign_amount;
     logic                slot_last;
     logic                slot_phase;
 
     ilv_row_queue u_row_queue (
-        .clk_core    (clock_root),
-        .reset_data  (reset_data),
-        .half_second (phase[0]),
-        .amp_push    (amp_push),
-        .amp_row     (amp_row),
-        .sign_push   (sign_push),
-        .sign_row    (sign_row),
-        .group_done  (group_done),
-        .group_index (group_index),
-        .frame_start (frame_start),
-        .slot_valid  (slot_valid),
-        .slot_amp    (slot_amp),
-        .slot_sign   (slot_sign),
-        .slot_row    (slot_row),
-        .slot_last   (slot_last),
-        .slot_phase  (slot_phase)
+        .clk_core         (clock_root),
+        .reset_data       (reset_data),
+        .half_second      (phase[0]),
+        .amp_push         (amp_push),
+        .amp_row          (amp_row),
+        .sign_push        (sign_push),
+        .sign_row         (sign_row),
+        .group_done       (group_done),
+        .group_index      (group_index),
+        .frame_start      (frame_start),
+        .slot_valid       (slot_valid),
+        .slot_amp         (slot_amp),
+        .slot_sign        (slot_sign),
+        .slot_row         (slot_row),
+        .slot_amp_amount  (slot_amp_amount),
+        .slot_sign_amount (slot_sign_amount),
+        .slot_last        (slot_last),
+        .slot_phase       (slot_phase)
     );
 
     logic                permuted_valid;
@@ -181,13 +185,14 @@ module lucknow_ilv #(
     logic [1:0]          permuted_side;
 
     ilv_permuter #(
-        .WIDTH      (256),
-        .MULTIPLIER (29)
+        .WIDTH  (256),
+        .LEVELS (8)
     ) u_amp_permuter (
         .clock     (clock_root),
         .reset     (reset_data),
         .in_valid  (slot_valid),
         .in_row    (slot_row),
+        .in_amount (slot_amp_amount),
         .in_data   (slot_amp),
         .in_side   ({slot_phase, slot_last}),
         .out_valid (permuted_valid),
@@ -198,13 +203,14 @@ module lucknow_ilv #(
 
     // The side signals travel with the amplitude row only
     ilv_permuter #(
-        .WIDTH      (128),
-        .MULTIPLIER (13)
+        .WIDTH  (128),
+        .LEVELS (7)
     ) u_sign_permuter (
         .clock     (clock_root),
         .reset     (reset_data),
         .in_valid  (slot_valid),
         .in_row    (slot_row),
+        .in_amount (slot_sign_amount),
         .in_data   (slot_sign),
         .in_side   ({slot_phase, slot_last}),
         .out_valid (),
