@@ -46,3 +46,9 @@ name      = "*"
 modes     = ["shift"]
 input_ns  = [0.0, 0.400]
 output_ns = [0.0, 0.356]
+
+[[timing.port]]
+name      = "scan_*"
+modes     = ["func"]
+input_ns  = [0.0, 0.300]
+output_ns = [0.0, 0.300]

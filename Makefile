@@ -1,0 +1,141 @@
+# ======================================================================
+# Makefile
+# Flow of lucknow-ilv from synthesis to placement
+# ======================================================================
+
+SHELL       := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+
+DESIGN   := lucknow_ilv
+BUILD    := build/$(DESIGN)
+STAMPS   := $(BUILD)/stamps
+LOGS     := $(BUILD)/logs
+OPENROAD := openroad -no_splash -exit -threads 4
+SIGNOFF  := signoff/$(DESIGN).toml
+
+export BUILD_DIR := $(BUILD)
+
+RTL := design.json $(shell sed -n 's/^ *"\(rtl\/[^"]*\.sv\)".*/\1/p' design.json)
+
+# Inputs of each stage
+SYNTH_IN     := $(RTL) flow/synth.tcl flow/config.tcl
+FLOORPLAN_IN := $(BUILD)/synth.v flow/floorplan.tcl flow/macros.tcl flow/pins.tcl \
+                flow/scan_insert.tcl flow/config.tcl constraints/func.sdc
+PDN_IN       := $(BUILD)/floorplan.odb flow/pdn.tcl flow/config.tcl
+PLACE_IN     := $(BUILD)/pdn.odb flow/place.tcl flow/scan_insert.tcl flow/config.tcl \
+                constraints/func.sdc
+REPORT_IN    := $(BUILD)/placed.odb flow/report_timing.tcl flow/config.tcl constraints/func.sdc
+
+# ----------------------------------------------------------------------
+# Stage runner
+# ----------------------------------------------------------------------
+
+# A stage reruns when the content of its inputs differs from the hash
+# kept in its stamp, whatever the file dates say.
+# $(call stage,name,inputs,command,output)
+define stage
+	@mkdir -p $(STAMPS) $(LOGS)
+	@hash=$$(sha256sum $(2) | sha256sum | cut -c1-64) || exit 1; \
+	if [ -f $(4) ] && [ "$$hash" = "$$(cat $(STAMPS)/$(1) 2>/dev/null)" ]; then \
+	    echo "$(1): inputs unchanged"; \
+	else \
+	    rm -f $(STAMPS)/$(1); \
+	    echo "$(1): running, log in $(LOGS)/$(1).log"; \
+	    start=$$(date +%s); \
+	    if ! $(3) > $(LOGS)/$(1).log 2>&1; then \
+	        tail -n 20 $(LOGS)/$(1).log; \
+	        echo "$(1): failed"; \
+	        exit 1; \
+	    fi; \
+	    echo "$$hash" > $(STAMPS)/$(1); \
+	    echo "$(1): done in $$(( $$(date +%s) - start )) s"; \
+	fi
+endef
+
+.NOTPARALLEL:
+.PHONY: all synth floorplan place report early check-floorplan \
+        check-floorplan-bad function model-tests ci cts route final signoff clean
+
+all: report
+
+# ----------------------------------------------------------------------
+# Stages
+# ----------------------------------------------------------------------
+
+synth:
+	$(call stage,synth,$(SYNTH_IN),yosys -c flow/synth.tcl,$(BUILD)/synth.v)
+
+floorplan: synth
+	$(call stage,floorplan,$(FLOORPLAN_IN),$(OPENROAD) flow/floorplan.tcl,$(BUILD)/floorplan.odb)
+	$(call stage,pdn,$(PDN_IN),$(OPENROAD) flow/pdn.tcl,$(BUILD)/pdn.odb)
+
+place: floorplan
+	$(call stage,place,$(PLACE_IN),$(OPENROAD) flow/place.tcl,$(BUILD)/placed.odb)
+
+# The picture needs the GUI, which renders offscreen.
+report: place
+	$(call stage,report,$(REPORT_IN),QT_QPA_PLATFORM=offscreen $(OPENROAD) -gui flow/report_timing.tcl,$(BUILD)/reports/place_summary.txt)
+	@cat $(BUILD)/reports/place_summary.txt
+
+# ----------------------------------------------------------------------
+# Checks
+# ----------------------------------------------------------------------
+
+early: place
+	signoff run $(SIGNOFF) --early $(BUILD)/placed.odb
+
+check-floorplan: place
+	CHECK_ODB=$(BUILD)/placed.odb $(OPENROAD) scripts/check_floorplan.tcl
+
+# A copy with one bank moved 4 um west must fail the check.
+check-floorplan-bad: place
+	@printf '%s\n' \
+	    'read_db $(BUILD)/placed.odb' \
+	    'set block [ord::get_db_block]' \
+	    'foreach inst [$$block getInsts] {' \
+	    '    if {[[$$inst getMaster] isBlock]} {' \
+	    '        $$inst setPlacementStatus PLACED' \
+	    '        lassign [$$inst getLocation] x y' \
+	    '        $$inst setLocation [expr {$$x - [$$block micronsToDbu 4]}] $$y' \
+	    '        break' \
+	    '    }' \
+	    '}' \
+	    'write_db $(BUILD)/placed_bad.odb' | $(OPENROAD) > $(LOGS)/placed_bad.log 2>&1
+	@if CHECK_ODB=$(BUILD)/placed_bad.odb $(OPENROAD) scripts/check_floorplan.tcl; then \
+	    echo "check-floorplan-bad: the check passed a moved bank"; \
+	    exit 1; \
+	fi
+	@echo "check-floorplan-bad: the check rejected the moved bank as expected"
+
+# Sign-off's function checks on the RTL and its bench
+function:
+	signoff run $(SIGNOFF) --only lock,design,bench,mutants --out build/signoff/function -j 8
+
+model-tests:
+	python3 -m pytest -q tests
+
+# Every check runs, and the target fails if any of them failed.
+ci:
+	@status=0; passed=0; failed=0; \
+	for check in function model-tests early check-floorplan check-floorplan-bad; do \
+	    if $(MAKE) --no-print-directory $$check; then \
+	        passed=$$((passed + 1)); \
+	    else \
+	        failed=$$((failed + 1)); \
+	        status=1; \
+	    fi; \
+	done; \
+	echo "ci: $$passed passed, $$failed failed"; \
+	exit $$status
+
+# ----------------------------------------------------------------------
+# Later stages
+# ----------------------------------------------------------------------
+
+cts route final signoff:
+	@echo "$@: this stage is not in the flow yet"
+	@exit 1
+
+clean:
+	rm -rf $(STAMPS) $(LOGS) $(BUILD)/reports
+	rm -f $(BUILD)/floorplan.odb $(BUILD)/pdn.odb $(BUILD)/placed.odb $(BUILD)/placed_bad.odb $(BUILD)/placed.png
