@@ -141,7 +141,8 @@ The configuration unit takes one word from the queue each quarter cycle.
   accepted until this is done, about 16 core cycles.
 - Status read: a four-word response is produced. ``enc_ready`` is not held.
 - Control with ``datapath_reset``: ``enc_ready`` is 0 from the cycle after
-  the header is accepted until the datapath reset has ended. A frame
+  the header is accepted until the datapath reset has ended, which is 19
+  to 22 core cycles, depending on the core phase of the header. A frame
   offered directly behind the packet is therefore accepted after the
   reset, whole. ``clear_counters`` clears all five counters.
 - Unknown opcode: a one-word error response.

@@ -392,6 +392,17 @@ blocked. Each channel serves three banks of each set. The flow script
 derives every coordinate from the die, the macro size and the keep-out
 centre.
 
+The main sizes at 32 table entries follow from the scan-inserted netlist
+of run main. The standard cells take 11,285 um2 after the scan swap and
+the twelve banks 8,427 um2, so with the taps the core at 54% is 210.2 x
+174.7 um and the die, with a 2.16 um margin, 214.5 x 179.0 um. The bank
+field is 4 x 16.72 + 2 x 10.98 + 24.0 = 112.9 um wide, and a stack of
+three banks on a 43.2 um pitch (the first multiple of the 2.16 um row
+pair above 42 um) is 128.4 um high, centred on the keep-out. That leaves
+a west region of about 61 um and an east region of about 40 um beside the
+field, and a south strip of about 41 um below it. The pins take 196 places
+on the west edge, 194 on the east edge and 104 on the south edge.
+
 The west region holds the ingress, splitter, row queue, permuters and bank
 writer. The east region holds the read capture, de-rotator and level
 router. The south strip holds the configuration unit, the table, the

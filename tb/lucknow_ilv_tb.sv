@@ -20,7 +20,8 @@ module lucknow_ilv_tb;
   localparam int STALL_LIMIT    = 48;
   localparam int RESET_SETTLE   = 8;
   localparam int PIN_STRETCH    = 24;
-  localparam int DATAPATH_HOLD  = 8;
+  localparam int DATAPATH_HOLD  = 19;
+  localparam int DATAPATH_MOST  = 22;
   localparam int MAX_MESSAGES   = 25;
   localparam int MAX_ERRORS     = 200;
 
@@ -151,6 +152,8 @@ module lucknow_ilv_tb;
   int           pin_release;
   bit           datapath_window;
   int           datapath_start;
+  int           datapath_low_least = 1000;
+  int           datapath_low_most  = 0;
   bit           stall_window;
   int           stall_start;
 
@@ -952,6 +955,10 @@ module lucknow_ilv_tb;
           fail($sformatf("enc_ready low for only %0d cycles after a datapath reset packet",
                          cycle - datapath_start - 1));
         end
+        if (cycle - datapath_start - 1 > DATAPATH_MOST) begin
+          fail($sformatf("enc_ready low for %0d cycles after a datapath reset packet",
+                         cycle - datapath_start - 1));
+        end
         datapath_window = 1'b0;
         if (in_frame) begin
           fail($sformatf("frame %0d still delivered after the datapath reset", active_frame.number));
@@ -960,6 +967,12 @@ module lucknow_ilv_tb;
         frames_cut = frames_cut + frame_queue.size();
         frame_queue.delete();
         note($sformatf("datapath reset held enc_ready low for %0d cycles", cycle - datapath_start - 1));
+        if (cycle - datapath_start - 1 < datapath_low_least) begin
+          datapath_low_least = cycle - datapath_start - 1;
+        end
+        if (cycle - datapath_start - 1 > datapath_low_most) begin
+          datapath_low_most = cycle - datapath_start - 1;
+        end
       end else if (cycle > datapath_start + STALL_LIMIT) begin
         fail("enc_ready still low long after a datapath reset packet");
         datapath_window = 1'b0;
@@ -1377,6 +1390,11 @@ module lucknow_ilv_tb;
         push_unknown(4'd4);
         push_unknown(4'd15);
       end
+      // Three one-word packets above put this payload in the other
+      // place of the configuration queue
+      if (group == 62 && position == 1) begin
+        push_table_write(7'(63 % entries), balanced_entry());
+      end
       if (w == 400) begin
         push_status_read();
       end
@@ -1489,6 +1507,15 @@ module lucknow_ilv_tb;
     push_control(1'b1, 1'b0);
     push_frame();
     wait_quiet();
+
+    // from idle at each of the four core phases
+    for (int gap = 0; gap < 4; gap++) begin
+      push_idle(gap + 1);
+      push_control(1'b1, 1'b0);
+      wait_quiet();
+    end
+    note($sformatf("datapath reset held enc_ready low for %0d to %0d cycles",
+                   datapath_low_least, datapath_low_most));
 
     // again from idle, with counters cleared by the same packet
     push_control(1'b1, 1'b1);

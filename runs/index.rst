@@ -1,0 +1,28 @@
+.. ======================================================================
+.. index.rst
+.. Table of the flow runs of lucknow-ilv
+.. ======================================================================
+
+====================
+lucknow-ilv runs
+====================
+
+The next table lists every flow run. Timing is at SS in func mode with
+ideal clocks, after global routing where that stage was reached. Hold was
+not judged in any run, because no clock tree is built yet, and no run has
+reached detailed routing, so there is no DRC count. Area is the die area.
+The records of the runs are synthesis.rst and placement.rst.
+
+=======  ===========  =====================  ==========  ===========  ==========  ========  =====  ============
+Run      Commit       Stage reached          WNS (ps)    TNS (ps)     Hold (ps)   Overflow  DRC    Area (um2)
+=======  ===========  =====================  ==========  ===========  ==========  ========  =====  ============
+e64      (none)       global route estimate  not kept    not kept     not run     0         none   45,213
+e32      79a396b      global route estimate  -156.8      -5,978       not run     0         none   38,724
+e32_nt   79a396b      placement              -286.4      -93,688      not run     not run   none   38,724
+main     04adc63      global route estimate  +12.0       0            not run     0         none   38,405
+=======  ===========  =====================  ==========  ===========  ==========  ========  =====  ============
+
+Runs e64, e32 and e32_nt were made while the flow scripts were being
+written and before they were committed, so the commit given is the one
+of their RTL and constraints. The bench figures of each landing are in
+the README.

@@ -11,6 +11,11 @@ the project's own Yosys and OpenROAD Tcl driven by make.
 
 ![Placed design](doc/placed.png)
 
+Placed design of run main: schedule table and configuration unit green,
+splitter yellow, ingress and row queue cyan, permuters magenta, bank
+writer red, de-rotator purple, level router blue, and the twelve banks
+with the keep-out gap in the middle.
+
 ## Status
 
 This is a trial netlist carried through placement. It is not signed off.
@@ -19,7 +24,42 @@ Routing, the clock trees and the full `signoff` run are open.
 The next table gives the targets against the measured figures. Each figure
 names the run that gave it.
 
-STATUS_TABLE
+| Target | Required | Measured | Run |
+|---|---|---|---|
+| Throughput | at least 16 symbols per cycle | 16.0 | bench, workload run |
+| Latency, last word to `map_first` | at most 24 core cycles, equal for every frame | 22, equal in every run | bench, all runs |
+| Mutants caught | 85% of 30, 70% of 20 in control | 100% (30 of 30), 95% (19 of 20) | signoff mutants |
+| Setup at SS, func, ideal clocks | trial bar: worst slack no worse than -44 ps | +59.8 ps at placement, +12.0 ps after global routing | flow run main |
+| Global-route overflow | none | none | flow run main |
+| Utilization at floorplan | 54% | 54.19% | flow run main |
+| Outline | rectangle 1.2 wide to 1 high | 214.542 x 179.010 um (1.1985) | flow run main |
+| SLVT share | at most 25% | 10.9% of cells (synthesis) | synthesis e32 |
+| Cells | about 48,000 planned, ceiling 96,000 | 75,972 synthesized at 32 entries | flow run main |
+| Scan chains | at least 16, one clock domain each | 32 (15 core, 15 quarter, 2 half) | flow run main |
+| Insertion delay, skew, cross-ratio skew | 350 / 420 ps, 80 ps, 80 ps | open: no clock tree yet | |
+| Hold at SS and FF | no violation | open: no clock tree yet | |
+| Static IR drop | 2% per rail | open: not analysed | |
+| DRC, LVS, antennas | clean | open: no routing yet | |
+
+The bench and mutant figures come from `signoff run --only
+lock,design,bench,mutants` on the commit that this README belongs to. The
+flow figures come from run main (runs/placement.rst) on commit 04adc63,
+whose RTL, constraints and flow scripts are unchanged since, apart from
+the picture's resolution. runs/index.rst lists every run.
+
+Closed: the specification, interface and review table, the reference
+model, the RTL of every unit with all twelve macros, the testbench with
+mutants in CI, constraints for both modes, and the flow through placement
+with the floorplan and scan check.
+
+Open, each listed in signoff/pending: the clock trees, routing, GDS and
+every check that needs them, the four-state run and the scan shift
+simulation, the clock report, and the static drop. The design is not
+signed off. The cell count is about 58% above the plan's estimate at the
+smallest table size (runs/synthesis.rst gives the breakdown). The locked
+limits have no budget for `enc_ready` as an output or `rsp_ready` as an
+input, so those two budgets are entered in the sign-off configuration
+and the func SDC (interface specification, section 1).
 
 ## Use
 
