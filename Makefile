@@ -117,7 +117,7 @@ model-tests:
 # Every check runs, and the target fails if any of them failed.
 ci:
 	@status=0; passed=0; failed=0; \
-	for check in function model-tests early check-floorplan check-floorplan-bad; do \
+	for check in function model-tests four-state four-state-bad early check-floorplan check-floorplan-bad; do \
 	    if $(MAKE) --no-print-directory $$check; then \
 	        passed=$$((passed + 1)); \
 	    else \
@@ -139,3 +139,38 @@ cts route final signoff:
 clean:
 	rm -rf $(STAMPS) $(LOGS) $(BUILD)/reports
 	rm -f $(BUILD)/floorplan.odb $(BUILD)/pdn.odb $(BUILD)/placed.odb $(BUILD)/placed_bad.odb $(BUILD)/placed.png
+
+# ----------------------------------------------------------------------
+# Test simulations
+# ----------------------------------------------------------------------
+
+.PHONY: four-state four-state-bad four-state-netlist scan-shift scan-shift-bad
+
+# Status 1 of a script is a failed check and 2 a run that could not be
+# made, so a negative target passes on status 1 only.
+four-state:
+	python3 scripts/four_state.py
+
+four-state-bad:
+	@python3 scripts/four_state.py --cut-reset; status=$$?; \
+	if [ $$status -ne 1 ]; then \
+	    echo "four-state-bad: the run with a cut reset gave status $$status, not a failed check"; \
+	    exit 1; \
+	fi; \
+	echo "four-state-bad: the cut reset was found as expected"
+
+# The same run on the synthesized netlist, where an unknown condition is
+# not taken as false as it is in an RTL if statement
+four-state-netlist: synth
+	python3 scripts/four_state.py --netlist $(BUILD)/synth.v
+
+scan-shift: place
+	python3 scripts/scan_shift.py
+
+scan-shift-bad: place
+	@python3 scripts/scan_shift.py --break-chain; status=$$?; \
+	if [ $$status -ne 1 ]; then \
+	    echo "scan-shift-bad: the run with a broken chain gave status $$status, not a failed check"; \
+	    exit 1; \
+	fi; \
+	echo "scan-shift-bad: the broken chain was found as expected"

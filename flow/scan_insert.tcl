@@ -268,18 +268,40 @@ proc scan_remove_tie {net} {
         return
     }
     set loads 0
-    set ties {}
+    set drivers {}
     foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal] && [string match TIE* [[[$iterm getInst] getMaster] getName]]} {
-            lappend ties [$iterm getInst]
+        if {[$iterm isOutputSignal]} {
+            lappend drivers [$iterm getInst]
         } else {
             incr loads
         }
     }
-    if {$loads == 0} {
-        foreach tie $ties {
-            odb::dbInst_destroy $tie
+    if {$loads > 0} {
+        return
+    }
+    foreach driver $drivers {
+        if {![string match BUF* [[$driver getMaster] getName]] && ![string match TIE* [[$driver getMaster] getName]]} {
+            return
         }
-        odb::dbNet_destroy $net
+    }
+
+    # Synthesis drives a tied output port through a buffer, so a dead
+    # buffer is removed too and its input net is tried in turn.
+    set inputs {}
+    foreach driver $drivers {
+        set master [[$driver getMaster] getName]
+        if {[string match BUF* $master]} {
+            set input [[$driver findITerm A] getNet]
+            odb::dbInst_destroy $driver
+            if {$input ne "NULL"} {
+                lappend inputs $input
+            }
+        } elseif {[string match TIE* $master]} {
+            odb::dbInst_destroy $driver
+        }
+    }
+    odb::dbNet_destroy $net
+    foreach input [lsort -unique $inputs] {
+        scan_remove_tie $input
     }
 }

@@ -104,6 +104,7 @@ module ilv_frame_buffer (
     logic [1:0][5:0][7:0]  address;
     logic [1:0][5:0][63:0] write_data;
     logic [1:0]            write_clock;
+    logic [1:0]            macro_enable;
 
     assign write_words = {write_sign, write_amp};
 
@@ -140,9 +141,13 @@ module ilv_frame_buffer (
             write_data[set] <= write_words;
         end
 
+        // Shift loads random enables into the chain, so the macros are
+        // held idle while scan_en is 1.
+        assign macro_enable[set] = chip_enable[set] && !scan_en;
+
         ilv_buffer_set buffer_set (
             .clock        (clk_half),
-            .chip_enable  (chip_enable[set]),
+            .chip_enable  (macro_enable[set]),
             .write_enable (write_enable[set]),
             .address      (address[set]),
             .write_data   (write_data[set]),

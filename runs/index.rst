@@ -20,9 +20,12 @@ e64      (none)       global route estimate  not kept    not kept     not run   
 e32      79a396b      global route estimate  -156.8      -5,978       not run     0         none   38,724
 e32_nt   79a396b      placement              -286.4      -93,688      not run     not run   none   38,724
 main     04adc63      global route estimate  +12.0       0            not run     0         none   38,405
+main2    (this)       global route estimate  +20.1       0            not run     0         none   38,434
 =======  ===========  =====================  ==========  ===========  ==========  ========  =====  ============
 
 Runs e64, e32 and e32_nt were made while the flow scripts were being
 written and before they were committed, so the commit given is the one
 of their RTL and constraints. The bench figures of each landing are in
-the README.
+the README. Run main2 differs from main by the macro enables held idle
+during shift and the removal of the dead scan output buffers (section 5
+of placement.rst), and its figures are in the README.

@@ -293,6 +293,28 @@ unconstrained, although the set_max_delay from ``rst_n`` times it (slack
 timed path reaches it, and checks unconstrained endpoints, clocks, loops
 and generated clocks. Port budgets are left to sign-off.
 
+5.4 Dead scan output buffers
+----------------------------
+
+The scan shift simulation on the netlist written from placed.odb of run
+``main`` failed on all 32 chains, with every 1 shifted out as X. Synthesis
+drives the tied ``scan_out`` ports through 32 buffers from one tie cell.
+After the chains were stitched to the ports, the buffers still drove
+nets named ``scan_out[i]``, which write_verilog wrote unescaped, so each
+port had two drivers. The stitching now removes a dead buffer and then
+tries its input net in turn, and a tie cell only once nothing reads it.
+In run ``main2`` the same simulation passes on all 32 chains (lengths 419
+to 477), and the capture changes 2,558, 234 and 3,197 flops in the core,
+half and quarter domains, with none unknown.
+
+The same simulation showed that chain flops drive the macros' enables
+during shift, so the RTL now holds the macros idle while ``scan_en`` is 1.
+
+Run ``main2`` gives +94.2 ps of worst setup slack at placement and +20.1
+ps after global routing at SS func with ideal clocks, 0 TNS and no
+overflow (M2 35.7%, M3 31.7%), on 76,093 synthesized cells, a die of
+214.704 x 179.010 um and 54.19% utilization at floorplan.
+
 6. Open items
 =============
 

@@ -52,3 +52,13 @@ name      = "scan_*"
 modes     = ["func"]
 input_ns  = [0.0, 0.300]
 output_ns = [0.0, 0.300]
+
+# ----------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0, scan_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan chains are stitched after global placement by flow/scan_insert.tcl"

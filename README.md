@@ -11,7 +11,7 @@ the project's own Yosys and OpenROAD Tcl driven by make.
 
 ![Placed design](doc/placed.png)
 
-Placed design of run main: schedule table and configuration unit green,
+Placed design of run main2: schedule table and configuration unit green,
 splitter yellow, ingress and row queue cyan, permuters magenta, bank
 writer red, de-rotator purple, level router blue, and the twelve banks
 with the keep-out gap in the middle.
@@ -29,23 +29,25 @@ names the run that gave it.
 | Throughput | at least 16 symbols per cycle | 16.0 | bench, workload run |
 | Latency, last word to `map_first` | at most 24 core cycles, equal for every frame | 22, equal in every run | bench, all runs |
 | Mutants caught | 85% of 30, 70% of 20 in control | 100% (30 of 30), 95% (19 of 20) | signoff mutants |
-| Setup at SS, func, ideal clocks | trial bar: worst slack no worse than -44 ps | +59.8 ps at placement, +12.0 ps after global routing | flow run main |
-| Global-route overflow | none | none | flow run main |
-| Utilization at floorplan | 54% | 54.19% | flow run main |
-| Outline | rectangle 1.2 wide to 1 high | 214.542 x 179.010 um (1.1985) | flow run main |
-| SLVT share | at most 25% | 10.9% of cells (synthesis) | synthesis e32 |
-| Cells | about 48,000 planned, ceiling 96,000 | 75,972 synthesized at 32 entries | flow run main |
-| Scan chains | at least 16, one clock domain each | 32 (15 core, 15 quarter, 2 half) | flow run main |
+| No control output unknown after reset | none | none in 1,241 cycles | four-state run (Icarus) |
+| Scan shift through every chain, with a capture | every chain flushes | 32 of 32 chains, 15,095 flops | scan shift run on run main2 |
+| Setup at SS, func, ideal clocks | trial bar: worst slack no worse than -44 ps | +94.2 ps at placement, +20.1 ps after global routing | flow run main2 |
+| Global-route overflow | none | none | flow run main2 |
+| Utilization at floorplan | 54% | 54.19% | flow run main2 |
+| Outline | rectangle 1.2 wide to 1 high | 214.704 x 179.010 um (1.1994) | flow run main2 |
+| SLVT share | at most 25% | 12.4% of cells (synthesis) | flow run main2 |
+| Cells | about 48,000 planned, ceiling 96,000 | 76,093 synthesized at 32 entries | flow run main2 |
+| Scan chains | at least 16, one clock domain each | 32 (15 core, 15 quarter, 2 half) | flow run main2 |
 | Insertion delay, skew, cross-ratio skew | 350 / 420 ps, 80 ps, 80 ps | open: no clock tree yet | |
 | Hold at SS and FF | no violation | open: no clock tree yet | |
 | Static IR drop | 2% per rail | open: not analysed | |
 | DRC, LVS, antennas | clean | open: no routing yet | |
 
-The bench and mutant figures come from `signoff run --only
-lock,design,bench,mutants` on the commit that this README belongs to. The
-flow figures come from run main (runs/placement.rst) on commit 04adc63,
-whose RTL, constraints and flow scripts are unchanged since, apart from
-the picture's resolution. runs/index.rst lists every run.
+Every figure comes from the commit that this README belongs to: the
+bench and mutant figures from `signoff run --only
+lock,design,bench,mutants`, the flow figures from run main2
+(runs/index.rst), and the four-state and scan shift runs from `make
+four-state` and `make scan-shift` on that run's database.
 
 Closed: the specification, interface and review table, the reference
 model, the RTL of every unit with all twelve macros, the testbench with
@@ -53,8 +55,7 @@ mutants in CI, constraints for both modes, and the flow through placement
 with the floorplan and scan check.
 
 Open, each listed in signoff/pending: the clock trees, routing, GDS and
-every check that needs them, the four-state run and the scan shift
-simulation, the clock report, and the static drop. The design is not
+every check that needs them, the clock report, and the static drop. The design is not
 signed off. The cell count is about 58% above the plan's estimate at the
 smallest table size (runs/synthesis.rst gives the breakdown). The locked
 limits have no budget for `enc_ready` as an output or `rsp_ready` as an
@@ -69,10 +70,11 @@ OpenROAD, OpenSTA, Verilator, Icarus Verilog, KLayout, Python 3 and the
 
 | Command | Result |
 |---|---|
-| `make ci` | test command: `signoff --only lock,design,bench,mutants`, model tests, flow through global placement, `signoff --early` on the placed database and the floorplan check |
+| `make ci` | test command: `signoff --only lock,design,bench,mutants`, model tests, the four-state run, flow through placement, `signoff --early` on the placed database and the floorplan check |
 | `make synth` | netlist in build/lucknow_ilv/synth.v |
 | `make place` | floorplan, power grid, scan, placement |
 | `make report` | timing at SS in func mode and the layout picture |
+| `make four-state`, `make scan-shift` | four-state run after reset (in CI), scan shift and capture through every chain (about five minutes, outside CI) |
 
 build/ is the flow's work folder. Every result is rebuilt from the
 committed files.
