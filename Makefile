@@ -54,7 +54,7 @@ endef
 
 .NOTPARALLEL:
 .PHONY: all synth floorplan place report early check-floorplan \
-        check-floorplan-bad function model-tests ci cts route final signoff clean
+        check-floorplan-bad function model-tests ci cts clock-report route final signoff clean
 
 all: report
 
@@ -129,16 +129,36 @@ ci:
 	exit $$status
 
 # ----------------------------------------------------------------------
+# Clock trees
+# ----------------------------------------------------------------------
+
+CTS_IN          := $(BUILD)/placed.odb flow/cts.tcl flow/config.tcl constraints/func.sdc
+CTS_REPAIR_IN   := $(BUILD)/cts_tree.odb flow/cts.tcl flow/config.tcl constraints/func.sdc
+CLOCK_REPORT_IN := $(BUILD)/cts.odb scripts/clock_report.tcl flow/config.tcl constraints/func.sdc
+
+cts: place
+	$(call stage,cts_tree,$(CTS_IN),CTS_STEP=tree $(OPENROAD) flow/cts.tcl,$(BUILD)/cts_tree.odb)
+	$(call stage,cts,$(CTS_REPAIR_IN),CTS_STEP=repair $(OPENROAD) flow/cts.tcl,$(BUILD)/cts.odb)
+
+# One corner in each session, because two corners loaded together mix
+# the divided clocks' latencies
+clock-report: cts
+	$(call stage,clock_slow,$(CLOCK_REPORT_IN),CLOCK_CORNER=slow $(OPENROAD) scripts/clock_report.tcl,$(BUILD)/reports/clock_slow.txt)
+	$(call stage,clock_fast,$(CLOCK_REPORT_IN),CLOCK_CORNER=fast $(OPENROAD) scripts/clock_report.tcl,$(BUILD)/reports/clock_fast.txt)
+	@cat $(BUILD)/reports/clock_slow.txt $(BUILD)/reports/clock_fast.txt
+
+# ----------------------------------------------------------------------
 # Later stages
 # ----------------------------------------------------------------------
 
-cts route final signoff:
+route final signoff:
 	@echo "$@: this stage is not in the flow yet"
 	@exit 1
 
 clean:
 	rm -rf $(STAMPS) $(LOGS) $(BUILD)/reports
 	rm -f $(BUILD)/floorplan.odb $(BUILD)/pdn.odb $(BUILD)/placed.odb $(BUILD)/placed_bad.odb $(BUILD)/placed.png
+	rm -f $(BUILD)/cts_tree.odb $(BUILD)/cts.odb
 
 # ----------------------------------------------------------------------
 # Test simulations

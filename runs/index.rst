@@ -9,9 +9,9 @@ lucknow-ilv runs
 
 The next table lists every flow run. Timing is at SS in func mode with
 ideal clocks, after global routing where that stage was reached. Hold was
-not judged in any run, because no clock tree is built yet, and no run has
-reached detailed routing, so there is no DRC count. Area is the die area.
-The records of the runs are synthesis.rst and placement.rst.
+judged only in the clock-tree runs (SS, placement estimate), and no run
+has reached detailed routing, so there is no DRC count. The records are
+synthesis.rst, placement.rst and cts.rst. Area is the die area.
 
 =======  ===========  =====================  ==========  ===========  ==========  ========  =====  ============
 Run      Commit       Stage reached          WNS (ps)    TNS (ps)     Hold (ps)   Overflow  DRC    Area (um2)
@@ -20,7 +20,9 @@ e64      (none)       global route estimate  not kept    not kept     not run   
 e32      79a396b      global route estimate  -156.8      -5,978       not run     0         none   38,724
 e32_nt   79a396b      placement              -286.4      -93,688      not run     not run   none   38,724
 main     04adc63      global route estimate  +12.0       0            not run     0         none   38,405
-main2    (this)       global route estimate  +20.1       0            not run     0         none   38,434
+main2    c944879      global route estimate  +20.1       0            not run     0         none   38,434
+cts8     (none)       clock tree, repair     +20.0       0            -55.9       not run   none   38,405
+cts_mn2  this         clock tree, repair     +4.7        0            -50.1       not run   none   38,434
 =======  ===========  =====================  ==========  ===========  ==========  ========  =====  ============
 
 Runs e64, e32 and e32_nt were made while the flow scripts were being

@@ -38,15 +38,16 @@ names the run that gave it.
 | SLVT share | at most 25% | 12.4% of cells (synthesis) | flow run main2 |
 | Cells | about 48,000 planned, ceiling 96,000 | 76,093 synthesized at 32 entries | flow run main2 |
 | Scan chains | at least 16, one clock domain each | 32 (15 core, 15 quarter, 2 half) | flow run main2 |
-| Insertion delay, skew, cross-ratio skew | 350 / 420 ps, 80 ps, 80 ps | open: no clock tree yet | |
-| Hold at SS and FF | no violation | open: no clock tree yet | |
+| Insertion delay at SS (mean) | 350 ps core, 420 ps divided, within 5% | 371.5 core, 497.9 half, 420.6 quarter: missed (first tree, placement estimate) | clock report, run cts_mn2 |
+| Skew within a domain, cross-ratio skew | 80 ps, 80 ps at SS and FF | 42.1 / 108.0 / 47.4 ps at SS; cross-ratio 154.6 ps at SS: missed | clock report, run cts_mn2 |
+| Hold at SS and FF | no violation | -50.1 ps SS, -79.6 ps FF after repair: missed | run cts_mn2 |
 | Static IR drop | 2% per rail | open: not analysed | |
 | DRC, LVS, antennas | clean | open: no routing yet | |
 
 Every figure comes from the commit that this README belongs to: the
 bench and mutant figures from `signoff run --only
 lock,design,bench,mutants`, the flow figures from run main2
-(runs/index.rst), and the four-state and scan shift runs from `make
+(runs/index.rst) and the clock tree run cts_mn2, and the four-state and scan shift runs from `make
 four-state` and `make scan-shift` on that run's database.
 
 Closed: the specification, interface and review table, the reference
@@ -54,8 +55,10 @@ model, the RTL of every unit with all twelve macros, the testbench with
 mutants in CI, constraints for both modes, and the flow through placement
 with the floorplan and scan check.
 
-Open, each listed in signoff/pending: the clock trees, routing, GDS and
-every check that needs them, the clock report, and the static drop. The design is not
+Open, each listed in signoff/pending: clock trees that meet their
+insertion, skew and hold targets (a first tree and the clock report are
+in, runs/cts.rst), routing, GDS and every check that needs them, and the
+static drop. The design is not
 signed off. The cell count is about 58% above the plan's estimate at the
 smallest table size (runs/synthesis.rst gives the breakdown). The locked
 limits have no budget for `enc_ready` as an output or `rsp_ready` as an
@@ -74,6 +77,7 @@ OpenROAD, OpenSTA, Verilator, Icarus Verilog, KLayout, Python 3 and the
 | `make synth` | netlist in build/lucknow_ilv/synth.v |
 | `make place` | floorplan, power grid, scan, placement |
 | `make report` | timing at SS in func mode and the layout picture |
+| `make clock-report` | first clock trees with repair, and the clock report at SS and FF |
 | `make four-state`, `make scan-shift` | four-state run after reset (in CI), scan shift and capture through every chain (about five minutes, outside CI) |
 
 build/ is the flow's work folder. Every result is rebuilt from the
