@@ -104,8 +104,9 @@ amplitude nibbles below n in the word (the prefix count pa(n), 0 to 47).
 An amplitude nibble moves to position pa(n) of the compacted amplitude
 word and a sign nibble to position n - pa(n) of the compacted sign word.
 The prefix counts depend only on the masks, which are known at the start
-of the group, so they are computed in a two-stage pipeline that runs
-beside the data delay registers and is never on the compaction path. The
+of the group, so they are computed in a two-stage pipeline after the mask
+select stage. The pipeline runs beside the data delay registers and is
+never on the compaction path. The
 compaction is a six-level nibble shifter for each stream.
 
 The amplitude packer appends the compacted amplitude nibbles to its
@@ -228,22 +229,24 @@ budget by step.
 Step                                               Core cycles
 =================================================  ===========
 Ingress register                                   1
-Mask select and prefix counts (two stages)         2
+Mask select (one stage) and prefix counts (two)    3
 Compaction                                         1
 Packing into rows                                  1
 Row queue to write slot (phase included)           2
 Permuter                                           1
 Bank rotation                                      1
-Half-domain request register (phase included)      2
+Half-domain request register and macro sampling    4
 Last write, then first read access                 4
 Capture on clk_core, set select                    1
 De-rotator                                         1
 Level router, phase alignment, output register     2
-Total                                              19
+Total                                              22
 =================================================  ===========
 
-The measured figure is printed by the workload run of the testbench as
-``FIGURE latency_cycles`` and recorded in runs/.
+The mask select has a stage of its own, because it did not fit with the
+first prefix stage after placement, and the macros sample the request
+registers at the half edge after they are loaded. The testbench measures
+22 cycles in every run and prints it as ``FIGURE latency_cycles``.
 
 5. Clocks, modes and resets
 ===========================
