@@ -18,8 +18,9 @@ with the keep-out gap in the middle.
 
 ## Status
 
-This is a trial netlist carried through placement. It is not signed off.
-Routing, the clock trees and the full `signoff` run are open.
+This is a trial netlist carried through placement and a first clock
+tree. It is not signed off. Clock closure, routing and the full `signoff`
+run are open.
 
 The next table gives the targets against the measured figures. Each figure
 names the run that gave it.
@@ -44,11 +45,12 @@ names the run that gave it.
 | Static IR drop | 2% per rail | open: not analysed | |
 | DRC, LVS, antennas | clean | open: no routing yet | |
 
-Every figure comes from the commit that this README belongs to: the
-bench and mutant figures from `signoff run --only
-lock,design,bench,mutants`, the flow figures from run main2
-(runs/index.rst) and the clock tree run cts_mn2, and the four-state and scan shift runs from `make
-four-state` and `make scan-shift` on that run's database.
+Every figure comes from the inputs of the commit that this README
+belongs to: the bench and mutant figures from `signoff run --only
+lock,design,bench,mutants`, the flow figures from run main2 and the clock
+tree run cts_mn2 (runs/index.rst), and the four-state and scan shift
+figures from `make four-state` and `make scan-shift` on run main2's
+database.
 
 Closed: the specification, interface and review table, the reference
 model, the RTL of every unit with all twelve macros, the testbench with
