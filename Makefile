@@ -140,8 +140,8 @@ ci:
 # Clock trees
 # ----------------------------------------------------------------------
 
-CTS_IN          := $(BUILD)/placed.odb flow/cts.tcl flow/config.tcl constraints/func.sdc
-CTS_REPAIR_IN   := $(BUILD)/cts_tree.odb flow/cts.tcl flow/config.tcl constraints/func.sdc
+CTS_IN          := $(BUILD)/placed.odb flow/cts.tcl flow/clock_trim.tcl flow/config.tcl constraints/func.sdc
+CTS_REPAIR_IN   := $(BUILD)/cts_tree.odb flow/cts.tcl flow/clock_trim.tcl flow/common.tcl flow/config.tcl constraints/func.sdc
 CLOCK_REPORT_IN := $(BUILD)/cts.odb scripts/clock_report.tcl flow/config.tcl constraints/func.sdc
 
 cts: place
@@ -160,8 +160,16 @@ clock-report: cts
 # ----------------------------------------------------------------------
 
 ROUTE_OPENROAD := openroad -no_splash -exit -threads 8
-GRT_IN    := $(BUILD)/cts.odb flow/route.tcl flow/common.tcl flow/config.tcl constraints/func.sdc
-DRT_IN    := $(BUILD)/grt.odb flow/route.tcl flow/common.tcl flow/config.tcl
+GRT_IN    := $(BUILD)/cts.odb flow/route.tcl flow/clock_trim.tcl flow/common.tcl flow/config.tcl \
+             constraints/func.sdc
+SPLIT_IN  := $(BUILD)/grt_repair.odb flow/route.tcl flow/clock_trim.tcl flow/common.tcl flow/config.tcl \
+             constraints/func.sdc
+TRIM_IN   := $(BUILD)/grt_split.odb flow/route.tcl flow/clock_trim.tcl flow/common.tcl flow/config.tcl \
+             constraints/func.sdc
+HOLD_IN   := $(BUILD)/grt.odb flow/route.tcl flow/clock_trim.tcl flow/common.tcl flow/config.tcl \
+             constraints/func.sdc
+DRT_IN    := $(BUILD)/grt_hold.odb flow/route.tcl flow/clock_trim.tcl flow/common.tcl flow/config.tcl \
+             constraints/func.sdc
 ECO_SPEF_IN := $(BUILD)/routed.odb flow/extract.tcl flow/common.tcl flow/config.tcl
 ECO_IN    := $(BUILD)/routed.odb $(BUILD)/routed.spef flow/eco.tcl flow/common.tcl \
              flow/config.tcl constraints/func.sdc
@@ -172,7 +180,10 @@ FINAL_IN  := $(BUILD)/$(FINAL_FROM).odb flow/final.tcl flow/common.tcl flow/conf
 GDS_IN    := $(BUILD)/final.def scripts/stream_gds.py
 
 route: $(call after,cts)
-	$(call stage,grt,$(GRT_IN),ROUTE_STEP=global $(ROUTE_OPENROAD) flow/route.tcl,$(BUILD)/grt.odb)
+	$(call stage,grt,$(GRT_IN),ROUTE_STEP=global $(ROUTE_OPENROAD) flow/route.tcl,$(BUILD)/grt_repair.odb)
+	$(call stage,grt_split,$(SPLIT_IN),ROUTE_STEP=split $(ROUTE_OPENROAD) flow/route.tcl,$(BUILD)/grt_split.odb)
+	$(call stage,grt_trim,$(TRIM_IN),ROUTE_STEP=trim $(ROUTE_OPENROAD) flow/route.tcl,$(BUILD)/grt.odb)
+	$(call stage,grt_hold,$(HOLD_IN),ROUTE_STEP=hold $(ROUTE_OPENROAD) flow/route.tcl,$(BUILD)/grt_hold.odb)
 	$(call stage,drt,$(DRT_IN),ROUTE_STEP=detail $(ROUTE_OPENROAD) flow/route.tcl,$(BUILD)/routed.odb)
 
 # Hold repair at FF alone on the routed database, with its extraction
@@ -274,7 +285,7 @@ signoff: $(call after,final) extract picture
 clean:
 	rm -rf $(STAMPS) $(LOGS) $(BUILD)/reports
 	rm -f $(BUILD)/floorplan.odb $(BUILD)/pdn.odb $(BUILD)/placed.odb $(BUILD)/placed_bad.odb $(BUILD)/placed.png
-	rm -f $(BUILD)/cts_tree.odb $(BUILD)/cts.odb $(BUILD)/grt.odb $(BUILD)/routed.odb
+	rm -f $(BUILD)/cts_tree.odb $(BUILD)/cts.odb $(BUILD)/grt_repair.odb $(BUILD)/grt_split.odb $(BUILD)/grt.odb $(BUILD)/grt_hold.odb $(BUILD)/routed.odb
 	rm -f $(BUILD)/routed.spef $(BUILD)/eco.odb
 	rm -f $(BUILD)/final.odb $(BUILD)/final.def $(BUILD)/final.v $(BUILD)/final.gds
 	rm -f $(BUILD)/final.spef $(BUILD)/final_bad.odb $(BUILD)/clock_bad.odb

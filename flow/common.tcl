@@ -8,6 +8,9 @@ set sdc_file  [expr {[info exists ::env(SDC_FILE)] ? $::env(SDC_FILE) : "constra
 set reports   $build_dir/reports
 file mkdir $reports
 
+# After the tree, repair may size scan flops up within their flavour.
+set scan_resize_cells {SDFHx2_ASAP7_75t_L SDFHx3_ASAP7_75t_L SDFHx4_ASAP7_75t_L}
+
 # Reads a database of the build folder with the Liberty of the given
 # corners and the functional SDC once the tree is built.
 proc load_design {odb corners} {
@@ -30,6 +33,7 @@ proc load_design {odb corners} {
     }
     source $platform_dir/setRC.tcl
     set_dont_use $dont_use_cells
+    unset_dont_use $::scan_resize_cells
 }
 
 proc report_corner_slack {stage corners} {

@@ -4,6 +4,7 @@
 # ======================================================================
 
 source flow/config.tcl
+source flow/clock_trim.tcl
 set build_dir [expr {[info exists ::env(BUILD_DIR)] ? $::env(BUILD_DIR) : "build/$design_name"}]
 set sdc_file  [expr {[info exists ::env(SDC_FILE)] ? $::env(SDC_FILE) : "constraints/func.sdc"}]
 set reports   $build_dir/reports
@@ -63,6 +64,12 @@ set root_buffer  BUFx12f_ASAP7_75t_L
 set tree_buffers {BUFx12f_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 set trim_buffer  BUFx4_ASAP7_75t_L
 
+# Buffer between each data input port and its logic
+set port_buffer_cell BUFx4_ASAP7_75t_L
+
+# After the tree, repair may size scan flops up within their flavour.
+set scan_resize_cells {SDFHx2_ASAP7_75t_L SDFHx3_ASAP7_75t_L SDFHx4_ASAP7_75t_L}
+
 # The hand-off net must not start on a tree buffer, or the builder takes
 # it as built and skips it (CTS-0105). A small cell also spares the
 # multiplexer, which drives all four roots.
@@ -90,52 +97,8 @@ set handoff_target 385
 # Branch helpers
 # ----------------------------------------------------------------------
 
-proc is_clock_gate {inst} {
-    return [string match ICG* [[$inst getMaster] getName]]
-}
-
-proc is_clock_buffer {inst} {
-    return [string match BUF* [[$inst getMaster] getName]]
-}
-
-proc sta_pin {iterm} {
-    return [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
-}
-
-proc net_loads {net} {
-    set loads {}
-    foreach iterm [$net getITerms] {
-        if {[$iterm isInputSignal]} {
-            lappend loads $iterm
-        }
-    }
-    return $loads
-}
-
 proc gate_output_net {block gate} {
     return [[[$block findInst $gate] findITerm GCLK] getNet]
-}
-
-# Mean of early and late rise arrival at a clock pin, in ps
-proc pin_insertion {pin clock corner} {
-    set vertex [lindex [$pin vertices] 0]
-    set times {}
-    foreach side {min max} {
-        set paths [$vertex path_iterator rise $side]
-        while {[$paths has_next]} {
-            set path [$paths next]
-            if {[regexp {^\S+ (\S+) \S+ (\S+) \^ \(clock prop\)} [$path tag] -> scene name]
-                && $scene eq $corner && $name eq $clock} {
-                lappend times [$path arrival]
-            }
-        }
-        $paths finish
-    }
-    if {[llength $times] == 0} {
-        return ""
-    }
-    set middle [expr {([tcl::mathfunc::min {*}$times] + [tcl::mathfunc::max {*}$times]) / 2.0}]
-    return [expr {$middle * 1e12}]
 }
 
 proc report_corner_slack {stage corners} {
@@ -289,7 +252,7 @@ if {$cts_step eq "tree"} {
     }
 
     # The trunks get their non-default rule at the route stage, so the tree
-    # is built without one.
+    # is built without one. Leaves are split below (split_leaves).
     clock_tree_synthesis -clk_nets [join $tree_nets " "] \
         -root_buf $root_buffer \
         -buf_list $tree_buffers \
@@ -363,6 +326,87 @@ if {$cts_step eq "tree"} {
             bypass_buffer $inst
         }
     }
+
+    # ----------------------------------------------------------------------
+    # Leaf split
+    # ----------------------------------------------------------------------
+
+    # The builder's leaves of 60 sinks, some over 100 um wide, gave clock
+    # slews up to 266 ps at TT once routed, against 60 ps, on 1,327 pins
+    # (runs/route.rst, section 8). Clustering at 30 sinks and 50 um instead
+    # made the core tree one level deeper in part (depth 5 to 6), its mean
+    # 15 ps later and its spread 95 ps against 47. So the builder keeps its
+    # clusters, and each leaf of more than 30 sinks or 40 um is split into
+    # slabs along its longer side, each driven by a copy of the leaf buffer
+    # from the same net: the depth stays, and the trim below balances the
+    # copies.
+    proc split_leaves {block max_sinks max_span} {
+        set splits 0
+        set copies 0
+        foreach net [$block getNets] {
+            set driver [$net getFirstOutput]
+            if {$driver eq "NULL" || ![is_clock_buffer [$driver getInst]]} {
+                continue
+            }
+            set buffer [$driver getInst]
+            set sinks [net_loads $net]
+            set flops 1
+            foreach iterm $sinks {
+                if {![string match SDF* [[[$iterm getInst] getMaster] getName]]} {
+                    set flops 0
+                    break
+                }
+            }
+            if {!$flops || [llength $sinks] < 2} {
+                continue
+            }
+            set points {}
+            foreach iterm $sinks {
+                lassign [$iterm getAvgXY] found x y
+                lappend points [list $iterm $x $y]
+            }
+            set xs [lmap point $points {lindex $point 1}]
+            set ys [lmap point $points {lindex $point 2}]
+            set width  [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+            set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+            set span [expr {double($width + $height) / [$block getDbUnitsPerMicron]}]
+            set parts [expr {max(int(ceil([llength $sinks] / double($max_sinks))), int(ceil($span / $max_span)))}]
+            if {$parts < 2} {
+                continue
+            }
+            set parts [expr {min($parts, [llength $sinks])}]
+            set points [lsort -real -index [expr {$width >= $height ? 1 : 2}] $points]
+            set input [[$buffer findITerm A] getNet]
+            set size [expr {double([llength $points]) / $parts}]
+            for {set part 0} {$part < $parts} {incr part} {
+                set slab [lrange $points [expr {int(round($part * $size))}] [expr {int(round(($part + 1) * $size)) - 1}]]
+                set cx [expr {int([tcl::mathop::+ {*}[lmap point $slab {lindex $point 1}]] / [llength $slab])}]
+                set cy [expr {int([tcl::mathop::+ {*}[lmap point $slab {lindex $point 2}]] / [llength $slab])}]
+                if {$part == 0} {
+                    set copy $buffer
+                } else {
+                    set copy [odb::dbInst_create $block [$buffer getMaster] "[$buffer getName]_split$part"]
+                    set copy_net [odb::dbNet_create $block "[$net getName]_split$part"]
+                    $copy_net setSigType CLOCK
+                    [$copy findITerm A] connect $input
+                    [$copy findITerm Y] connect $copy_net
+                    foreach point $slab {
+                        set iterm [lindex $point 0]
+                        $iterm disconnect
+                        $iterm connect $copy_net
+                    }
+                    incr copies
+                }
+                $copy setLocation $cx $cy
+                $copy setPlacementStatus PLACED
+            }
+            incr splits
+        }
+        utl::info FLW 77 "$splits leaves split, $copies leaf buffer copies."
+    }
+
+    split_leaves $block 30 40.0
+    global_connect
     detailed_placement
 
     set_propagated_clock [all_clocks]
@@ -432,96 +476,15 @@ if {$cts_step eq "tree"} {
     # Insertion trim
     # ----------------------------------------------------------------------
 
-    proc branch_mean {branch corner} {
-        lassign $branch clock target mode sinks
-        sta::find_timing
-        set total 0.0
-        set count 0
-        foreach iterm $sinks {
-            set insertion [pin_insertion [sta_pin $iterm] $clock $corner]
-            if {$insertion ne ""} {
-                set total [expr {$total + $insertion}]
-                incr count
-            }
-        }
-        return [expr {$count > 0 ? $total / $count : 0.0}]
-    }
-
-    # A leaf buffer gets its trim buffers in front of its input, where a
-    # BUFx4 drives one pin. Other sinks, macro pins among them, get them in
-    # front of their own pins.
-    proc add_trim_buffer {branch buffer} {
-        lassign $branch clock target mode sinks
-        set driver [[[lindex $sinks 0] getNet] getFirstOutput]
-        if {$mode eq "driver"} {
-            lassign [[$driver getInst] getLocation] x y
-            set pins [sta_pin [[$driver getInst] findITerm A]]
-        } else {
-            if {[llength $sinks] == 1} {
-                lassign [[lindex $sinks 0] getAvgXY] found x y
-            } else {
-                lassign [[$driver getInst] getLocation] x y
-            }
-            set pins {}
-            foreach iterm $sinks {
-                lappend pins [sta_pin $iterm]
-            }
-        }
-        set name clock_trim_[incr ::trim_count]
-        insert_buffer -buffer_cell $buffer -load_pins $pins -buffer_name $name -net_name $name \
-            -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
-    }
-
+    # The targets stay with the sinks (record_targets), and the global-route
+    # stage trims again on its parasitics.
     set trim_count 0
-
-    # Every branch is brought up to its target. A branch that is already
-    # late is left as it is. Each round legalizes the new buffers and
-    # measures every branch again, because a buffer moved by the placer, or
-    # a changed load on a shared net, shifts branches that got none. Sinks
-    # driven straight by a trim buffer get one a round, since its delay
-    # depends on their load.
-    proc trim_branches {branches buffer steps rounds} {
-        for {set round 1} {$round <= $rounds} {incr round} {
-            set inserted 0
-            foreach branch $branches {
-                lassign $branch clock target mode sinks name
-                set mean [branch_mean $branch slow]
-                set step [dict get $steps $mode]
-                set count [expr {max(int(round(($target - $mean) / $step)), 0)}]
-                if {$mode eq "sinks"} {
-                    set count [expr {min($count, 1)}]
-                }
-                if {$count == 0} {
-                    continue
-                }
-                utl::info FLW 62 [format "Round %d %-12s %-60s mean %6.1f ps, target %3d, %d buffers" \
-                    $round $clock $name $mean $target $count]
-                for {set index 0} {$index < $count} {incr index} {
-                    add_trim_buffer $branch $buffer
-                    incr inserted
-                }
-            }
-            utl::info FLW 74 "Round $round: $inserted trim buffers."
-            if {$inserted == 0} {
-                break
-            }
-            detailed_placement
-            estimate_parasitics -placement
-        }
+    trim_branches $branches $trim_buffer $trim_steps 5 0 {
+        detailed_placement
+        estimate_parasitics -placement
     }
-
-    trim_branches $branches $trim_buffer $trim_steps 5
-
-    # Leaf means by target
-    set groups {}
-    foreach branch $branches {
-        lassign $branch clock target
-        dict lappend groups "$clock $target" [branch_mean $branch slow]
-    }
-    dict for {group means} $groups {
-        utl::info FLW 63 [format "%-18s %4d leaves, mean %6.1f ps, lowest %6.1f, highest %6.1f" $group [llength $means] \
-            [expr {[tcl::mathop::+ {*}$means] / [llength $means]}] [tcl::mathfunc::min {*}$means] [tcl::mathfunc::max {*}$means]]
-    }
+    report_branch_means $branches
+    record_targets $branches
     utl::info FLW 73 "$trim_count trim buffers."
 
     write_db $build_dir/cts_tree.odb
@@ -538,9 +501,49 @@ report_corner_slack tree $corners
 report_tns
 
 # ----------------------------------------------------------------------
+# Input port buffers
+# ----------------------------------------------------------------------
+
+# Every data input port gets a buffer of its own next to its pin, so that
+# the port sees one known load (sign-off's port_buffers). buffer_ports
+# skips inputs under case analysis, so those get insert_buffer. The clock
+# ports feed the root multiplexer, whose input is the tree's start.
+buffer_ports -inputs -buffer_cell $port_buffer_cell
+set clock_ports {clk_core scan_clk}
+foreach bterm [$block getBTerms] {
+    if {[$bterm getIoType] ne "INPUT" || [$bterm getName] in $clock_ports} {
+        continue
+    }
+    set net [$bterm getNet]
+    if {$net eq "NULL"} {
+        continue
+    }
+    set bare 0
+    foreach iterm [$net getITerms] {
+        if {![string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+            set bare 1
+        }
+    }
+    if {$bare} {
+        insert_buffer -buffer_cell $port_buffer_cell -net [get_nets [$net getName]] \
+            -buffer_name port_buffer -net_name port_buffer
+        utl::info FLW 76 "Port [$bterm getName] buffered by insert_buffer."
+    }
+}
+detailed_placement
+
+# ----------------------------------------------------------------------
 # Timing repair
 # ----------------------------------------------------------------------
 
+# The larger scan flops may replace weak drivers of long nets.
+unset_dont_use $scan_resize_cells
+
+# Slew and capacitance keep a fifth of their limits in hand, and nets are
+# cut at 60 um, because the routed schedule table's scan and select nets
+# came out over the slew limit where the estimates were under it
+# (runs/route.rst, section 8).
+repair_design -slew_margin 20 -cap_margin 20 -max_wire_length 60
 repair_timing -setup -repair_tns 100 -max_passes 4
 
 # Hold buffers are capped at a fifth of the cells. A cap that is reached

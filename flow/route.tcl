@@ -6,12 +6,24 @@
 source flow/config.tcl
 source flow/common.tcl
 
-# ROUTE_STEP=global reads cts.odb and writes grt.odb; ROUTE_STEP=detail
-# reads grt.odb and writes routed.odb. Each is a session of its own, so
-# that a change to detailed routing does not repeat global routing.
+source flow/clock_trim.tcl
+
+# ROUTE_STEP=global reads cts.odb and writes grt_repair.odb, with the
+# slow corner alone: routing and repair for slew and setup. ROUTE_STEP=split
+# reads it and writes grt_split.odb: the split of crowded clock nets.
+# ROUTE_STEP=trim reads that and writes grt.odb, with the slow corner
+# alone: the clock trim on the global routes and setup repair.
+# ROUTE_STEP=hold reads grt.odb and writes grt_hold.odb,
+# with the fast corner alone: hold repair. ROUTE_STEP=detail reads
+# grt_hold.odb and writes routed.odb. Each is a session of its own, so
+# that a change to a later step does not repeat the earlier ones, and so
+# that each corner is timed alone: with both loaded, a divided clock
+# takes part of its latency up to its gate from the other corner, which
+# hid 299 hold misses at FF from the repair of run main3 and would move
+# the trim (runs/route.rst, section 3).
 set route_step [expr {[info exists ::env(ROUTE_STEP)] ? $::env(ROUTE_STEP) : "global"}]
-if {$route_step ni {global detail}} {
-    utl::error FLW 80 "ROUTE_STEP must be global or detail, not $route_step."
+if {$route_step ni {global split trim hold detail}} {
+    utl::error FLW 80 "ROUTE_STEP must be global, split, trim, hold or detail, not $route_step."
 }
 
 # Detailed routing is most of the run time and scales with threads; the
@@ -20,7 +32,7 @@ set_thread_count 8
 
 if {$route_step eq "global"} {
 
-    load_design cts.odb {slow fast}
+    load_design cts.odb {slow}
     set_propagated_clock [all_clocks]
     set block [ord::get_db_block]
 
@@ -67,28 +79,109 @@ if {$route_step eq "global"} {
         -congestion_report_file $reports/grt_congestion.rpt \
         -verbose
     estimate_parasitics -global_routing
-    report_corner_slack groute {slow fast}
+    report_corner_slack groute {slow}
     report_tns
 
     # ----------------------------------------------------------------------
     # Repair on the global routes
     # ----------------------------------------------------------------------
 
-    # New and resized cells are placed and routed incrementally.
+    # New and resized cells are placed and routed incrementally. Slew and
+    # capacitance keep a fifth of their limits in hand and nets are cut at
+    # 60 um, as at the tree stage: the routed schedule table's scan and
+    # select nets of run main3 came out up to 488.6 ps where the global
+    # routes read under 454.5 ps (runs/route.rst, section 8).
     global_route -start_incremental
-    repair_design
+    repair_design -slew_margin 20 -cap_margin 20 -max_wire_length 60
     repair_timing -setup -repair_tns 100 -max_passes 4
-    if {[catch {repair_timing -hold -hold_margin 5 -max_buffer_percent 10} message]} {
-        utl::warn FLW 82 "Hold repair stopped: $message"
-    }
     detailed_placement
     check_placement -verbose
     global_route -end_incremental -congestion_report_file $reports/grt_congestion_repair.rpt
+    estimate_parasitics -global_routing
+    report_corner_slack grepair {slow}
+    report_tns
+    write_db $build_dir/grt_repair.odb
+
+} elseif {$route_step eq "split"} {
+
+    # ----------------------------------------------------------------------
+    # Trunk split on the global routes
+    # ----------------------------------------------------------------------
+
+    # Nets above the leaves with more than 16 buffers are split
+    # (split_trunks); copies join the supply nets. The nets of the upper
+    # levels are wide by design: split by width as well, the copies put
+    # their long input wires on the levels above, and every leaf read 70
+    # to 160 ps later (runs/route.rst, section 9). A session of its own,
+    # because a second incremental routing in one session stopped the
+    # next buffer insertion (EST-0104).
+    load_design grt_repair.odb {slow}
+    set_propagated_clock [all_clocks]
+    set block [ord::get_db_block]
+    if {![grt::have_routes]} {
+        utl::error FLW 89 "grt_repair.odb holds no global routes."
+    }
+    estimate_parasitics -global_routing
+    detailed_placement
+    global_route -start_incremental
+    split_trunks $block 16 1000.0
+    global_connect
+    detailed_placement
+    global_route -end_incremental
+    estimate_parasitics -global_routing
+    report_corner_slack gsplit {slow}
+    write_db $build_dir/grt_split.odb
+
+} elseif {$route_step eq "trim"} {
+
+    # ----------------------------------------------------------------------
+    # Clock trim on the global routes
+    # ----------------------------------------------------------------------
+
+    load_design grt_split.odb {slow}
+    set_propagated_clock [all_clocks]
+    set block [ord::get_db_block]
+    if {![grt::have_routes]} {
+        utl::error FLW 89 "grt_split.odb holds no global routes."
+    }
+    estimate_parasitics -global_routing
+
+    # The tree stage trims on clock wires estimated on M5. Routed, the
+    # trunks of run main3 ran on M6 and M7 and its half tree came out 43 ps
+    # early (runs/route.rst, section 7); the global routes had read 25 ps
+    # of that, and detailed routing took 18 ps more. Each branch is trimmed
+    # again here to its kept target, with an allowance of 15 ps for the
+    # rest of the drift, in one round: a second incremental routing in one
+    # session stopped the next buffer insertion (EST-0104).
+    set trim_prefix   clock_gtrim
+    set trim_count    0
+    set trim_buffer   BUFx4_ASAP7_75t_L
+    set trim_steps    {driver 28.0 sinks 40.0}
+    set trim_allowance 15
+    # insert_buffer legalizes each new buffer, which needs the detailed
+    # placer's grid: a first detailed_placement builds it.
+    detailed_placement
+
+    set branches [stored_branches $block]
+    if {[llength $branches] == 0} {
+        utl::error FLW 86 "grt_split.odb keeps no clock targets."
+    }
+    report_branch_means $branches
+    global_route -start_incremental
+    set trimmed [trim_branches $branches $trim_buffer $trim_steps 1 $trim_allowance {}]
+    utl::info FLW 87 "$trimmed trim buffers on the global routes."
+
+    # The trim moves capture and launch edges, so setup is repaired again.
+    repair_timing -setup -repair_tns 100 -max_passes 2
+    detailed_placement
+    check_placement -verbose
+    global_route -end_incremental -congestion_report_file $reports/grt_congestion_trim.rpt
 
     global_connect
     estimate_parasitics -global_routing
-    report_corner_slack grepair {slow fast}
+    report_corner_slack gtrim {slow}
     report_tns
+    report_branch_means $branches
     report_check_types -max_slew -max_capacitance -max_fanout -violators
 
     # ASAP7's technology LEF has no antenna rules, so this finds nothing
@@ -98,13 +191,61 @@ if {$route_step eq "global"} {
 
     write_db $build_dir/grt.odb
 
-} else {
+} elseif {$route_step eq "hold"} {
 
-    load_design grt.odb {slow}
+    # ----------------------------------------------------------------------
+    # Hold repair at FF on the global routes
+    # ----------------------------------------------------------------------
+
+    load_design grt.odb {fast}
+    set_propagated_clock [all_clocks]
     set block [ord::get_db_block]
     if {![grt::have_routes]} {
-        utl::error FLW 83 "grt.odb holds no global routes."
+        utl::error FLW 88 "grt.odb holds no global routes."
     }
+    estimate_parasitics -global_routing
+    report_corner_slack ghold {fast}
+
+    global_route -start_incremental
+    if {[catch {repair_timing -hold -hold_margin 5 -max_buffer_percent 10} message]} {
+        utl::warn FLW 82 "Hold repair stopped: $message"
+    }
+    detailed_placement
+    check_placement -verbose
+    global_route -end_incremental -congestion_report_file $reports/grt_congestion_hold.rpt
+
+    global_connect
+    estimate_parasitics -global_routing
+    report_corner_slack grepaired {fast}
+    report_tns
+    write_db $build_dir/grt_hold.odb
+
+} else {
+
+    load_design grt_hold.odb {slow}
+    set block [ord::get_db_block]
+    if {![grt::have_routes]} {
+        utl::error FLW 83 "grt_hold.odb holds no global routes."
+    }
+
+    # Hold at SS, where the fast corner's repair leaves some paths short
+    # (the trimmed tree read -45.3 ps of hold at SS on the global routes of
+    # run main4), then setup at SS after the hold buffers
+    set_propagated_clock [all_clocks]
+    estimate_parasitics -global_routing
+    report_corner_slack gdetail {slow}
+    detailed_placement
+    global_route -start_incremental
+    if {[catch {repair_timing -hold -hold_margin 5 -max_buffer_percent 10} message]} {
+        utl::warn FLW 82 "Hold repair stopped: $message"
+    }
+    detailed_placement
+    check_placement -verbose
+    global_route -end_incremental -congestion_report_file $reports/grt_congestion_detail.rpt
+    global_connect
+    estimate_parasitics -global_routing
+    report_corner_slack gslowhold {slow}
+    report_tns
 
     # ----------------------------------------------------------------------
     # Detailed routing

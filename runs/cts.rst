@@ -325,3 +325,50 @@ The main flow folder then ran the same stages from synthesis at commit
 b4d76e7 (run main3, 4 threads). Its tree and repair gave the same
 figures to the last digit, and its clock report (``make clock-report``)
 is the table above, with no miss at SS or FF.
+
+9. Run main4
+============
+
+Run main4 starts from placed.odb of run main3 (its synthesis, floorplan
+and placement are unchanged) and builds the tree with the changes that
+runs/route.rst, section 8, draws from the routed misses of run main3:
+
+* the builder's clusters stay at 60 sinks within 100 um, and each leaf of
+  more than 30 sinks or 40 um is then split into slabs along its longer
+  side, each driven by a copy of the leaf buffer from the same net: 398
+  leaves were split with 429 copies, 1,009 leaf branches in all;
+* each sink keeps its domain and target in the database for the trim on
+  the global routes;
+* every data input port gets a BUFx4 (224 by ``buffer_ports``, and
+  ``scan_en`` and ``scan_mode``, which are under case analysis, by
+  ``insert_buffer``);
+* repair keeps a fifth of the slew and capacitance limits in hand, cuts
+  nets at 60 um, and may size scan flops up to SDFHx2 to SDFHx4.
+
+A first try with the builder's clustering at 30 sinks and 50 um is
+described in runs/route.rst, section 8; its tree was not kept.
+
+The trim took 1,170, 129 and 3 buffers in three rounds (1,302 in all).
+Leaf means at SS on the placement estimate (FLW-0063 of the tree log):
+
+=================  ======  ======  ======  =======
+Target             Leaves  Mean    Lowest  Highest
+=================  ======  ======  ======  =======
+clk_core 350       195     373.0   340.9   405.4
+clk_core 385 (hand-off)  62  384.3  371.3   404.6
+clk_half 410       52      403.5   392.1   421.1
+clk_quarter 420    700     417.7   406.1   430.6
+=================  ======  ======  ======  =======
+
+The core leaves end 23 ps above their target on the estimate: split
+copies load the nets above them, and a trim can only add delay. Routed,
+the core tree of run main3 read 26 ps under its estimate, and the trim on
+the global routes measures again.
+
+Repair, in the two-corner session of the tree stage, read -52.1 ps of
+setup and -102.8 ps of hold at SS, and -97.2 ps of hold at FF, before it
+began. repair_design buffered 1,231 nets (1,229 of them over 60 um) with
+1,506 buffers and resized 60 cells; hold repair inserted 4,076 buffers
+on 4,363 endpoints (11,125 in run main3). After repair: setup +6.0 ps
+and hold +4.6 ps at SS, hold -0.2 ps at FF; utilization 58%. The tree
+took 414 s and repair 577 s at 4 threads.

@@ -294,3 +294,99 @@ Routed, the half tree's long trunks on M6 and M7 came out 43 ps faster
 estimate of grt.odb already showed the drift (half 386.9 ps, core skew
 84.5 ps at SS). The next step trims the trees again on the global-route
 or extracted parasitics.
+
+8. Causes of the misses of run main3
+====================================
+
+Sessions with one corner loaded on routed.odb of run main3 and its
+extraction (routed.spef) read the misses of section 6 back to these
+causes:
+
+- **Clock slew.** At TT, 43 of 672 register leaf nets had clock pins over
+  60 ps. Each leaf buffer (BUFx16f) drove up to 60 clock pins, and the
+  builder's clusters (``-sink_clustering_size 60``,
+  ``-sink_clustering_max_diameter 100``) spanned up to 157 um. The worst,
+  a leaf of the set-1 write gate with 60 pins over 103 um, had 13.5 ps at
+  its buffer and 266.0 ps at the far pin, after 88.9 ps of wire delay.
+  Leaves with 60 pins over 25 to 60 um reached 64 to 82 ps; the schedule
+  table's gated leaves, 12 pins over up to 90 um, stayed under 51 ps.
+  Clustering at 30 sinks and 50 um in the builder itself, tried on
+  placed.odb, made the core tree one level deeper in part (path depth 5
+  to 6), its trimmed mean 376.6 ps against 361.3 and its spread 95 ps
+  against 47. The tree stage therefore keeps the builder's clusters and
+  splits each leaf of more than 30 pins or 40 um into slabs driven by
+  copies of its leaf buffer from the same net (``split_leaves`` in
+  flow/cts.tcl): 398 leaves, 429 copies.
+- **Port skew.** ``u_ingress.reset_hold_reg`` and four other port
+  registers sit on a core leaf of 60 pins over 73 um whose buffer and
+  wire took 98.2 ps at SS, against 52.6 ps on a typical leaf. The split
+  leaves and the trim on the global routes (below) act on it.
+- **Slew and capacitance.** The 242 pins over 320 ps at SS sit on nets
+  of the schedule table driven by SDFHx1 outputs over 60 to 108 um
+  (``u_schedule_table.g_entry[30].masks[35]_reg/QN``, 32.6 fF, 428.3
+  ps) and by repair buffers with 34 loads over 78 um. The scan flops
+  were barred from resizing (SDF* is a don't-use for synthesis), and a
+  trial ``repair_design`` on the extracted database left 77 nets still
+  over. From the tree on, SDFHx2 to SDFHx4 (LVT) may replace an SDFHx1,
+  and repair keeps a fifth of the slew and capacitance limits in hand and
+  cuts nets at 60 um.
+- **Port buffers.** 16 data inputs drove logic straight, or a hold
+  buffer beside logic. The repair after the tree now gives every data
+  input a BUFx4 of its own (``buffer_ports -inputs``, and
+  ``insert_buffer`` for inputs under case analysis).
+- **Insertion and cross-ratio skew.** The trim ran on placement
+  estimates with clock wires on M5; routed, the trunks ran on M6 and M7.
+  The global-route step now trims every branch again to the target that
+  the tree stage keeps with each sink, on the global routes, with an
+  allowance of 15 ps for the drift of detailed routing.
+- **Hold at FF.** The repair on the global routes loaded both corners;
+  it now runs in a session with the fast corner alone (ROUTE_STEP=hold),
+  and the setup repair and trim in one with the slow corner alone.
+
+9. Run main4, global routing
+============================
+
+Run main4 takes the tree of runs/cts.rst, section 9, through the global
+routing steps of flow/route.tcl, each a session of its own with one
+corner loaded: ``global`` (routing, slew and setup repair at SS),
+``split``, ``trim`` (both at SS), ``hold`` (FF) and, ahead of detailed
+routing, a hold repair at SS in the ``detail`` session.
+
+Global routing took 2 min 44 s at 8 threads and left no overflow, with
+887,272 um of wire (861,513 in run main3). It read -157.7 ps of setup
+(total -36,067 ps) and -74.7 ps of hold at SS. repair_design then cut
+1,307 nets over 60 um (1,561 buffers, 54 cells resized) in about 20
+minutes, and setup repair left -63.6 ps (total -652 ps) once the new
+cells were routed.
+
+The leaf split of the tree stage doubled the loads of the nets above the
+leaves. On the global routes the latest core leaf read 471.2 ps at SS:
+``clkbuf_3_4_0_clock_root_regs`` drove 27 leaf buffers over 134 um
+(96.4 fF, 86 to 92 ps of slew at their inputs), and the leaf buffer's
+stage took 127.3 ps. The ``split`` step therefore copies each buffer
+that drives more than 16 clock buffers, as the tree stage does for the
+leaves (``split_trunks`` in flow/clock_trim.tcl). A first form also split
+every buffer net wider than 80 um (39 nets, 45 copies): the copies put
+long input wires on the levels above them, and every leaf read 70 to
+160 ps later (core mean 445.0 ps). That form was stopped; split by load
+alone (11 nets, 12 copies) it gave these leaf means at SS on the global
+routes:
+
+=================  ======  =============  =============
+Target             Leaves  Before split   After split
+                           mean (range)   mean (range)
+=================  ======  =============  =============
+clk_core 350       195     375.4          347.0
+                           (334.9-471.2)  (322.7-442.7)
+clk_core 385       62      360.4          350.6
+                           (331.8-378.2)  (305.3-400.1)
+clk_half 410       52      375.0          375.0
+                           (360.4-395.0)  (360.4-395.0)
+clk_quarter 420    700     419.1          417.2
+                           (392.2-461.7)  (376.5-446.0)
+=================  ======  =============  =============
+
+The ``trim`` step then brings each leaf up to its target plus 15 ps in
+one round: a second round of incremental routing in the same session
+stopped the next buffer insertion (EST-0104), and a first try that
+refreshed between rounds stopped so.

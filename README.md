@@ -94,8 +94,8 @@ OpenROAD, OpenSTA, Verilator, Icarus Verilog, KLayout, Python 3 and the
 | `make place` | floorplan, power grid, scan, placement |
 | `make report` | timing at SS in func mode and the placed layout picture |
 | `make cts`, `make clock-report` | clock trees with repair, and the clock report at SS and FF on the placement estimate |
-| `make route` | global routing with repair, then detailed routing |
-| `make eco` | hold repair at FF alone on the routed database (`make final FINAL_FROM=eco` starts from it) |
+| `make route` | global routing with slew and setup repair and the clock trim at SS, hold repair at FF, then detailed routing |
+| `make eco` | hold repair at FF alone on the routed database, with the nets of the new cells and their neighbours routed again (`make final FINAL_FROM=eco` starts from it) |
 | `make final` | filler cells, final database, DEF, netlist and GDS |
 | `make clock-report-final`, `make clock-report-bad` | clock report on the extracted routed database; a copy with one SRAM clock late must fail it |
 | `make signoff` | everything above from a clean checkout, extraction, the routed layout picture, the full `signoff run`, and the project's own scripts at sign-off (clock report on the extracted database, SLVT share and utilization with its failing case, four-state run, scan shift on the routed database) |
