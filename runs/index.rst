@@ -12,7 +12,8 @@ ideal clocks up to run main2 and propagated clocks from the clock-tree
 runs on; hold is at SS unless marked FF. The records are synthesis.rst,
 placement.rst, cts.rst and route.rst. Area is the die area. Run main3
 also holds the first detailed route and the full sign-off, whose figures
-are in route.rst and the README.
+are in route.rst and the README. Run main4 is the second full pass: its
+rows come from the route stages' own sessions, each with one corner.
 
 =======  ===========  =====================  ==========  ===========  ==========  ========  =====  ============
 Run      Commit       Stage reached          WNS (ps)    TNS (ps)     Hold (ps)   Overflow  DRC    Area (um2)
@@ -27,6 +28,9 @@ cts_mn2  22811fd      clock tree, repair     +4.7        0            -50.1     
 cts_gate b4d76e7      clock tree, repair     +11.6       0            -19.2       not run   none   38,434
 main3    77098fd      global route, repair   -29.0       -239         -31.3 (FF)  0         none   38,434
 main3    47ac90b      sign-off, routed       -24.9       -35.9        -40.9 (FF)  0         0      38,434
+main4    a3a977d      global route, trim     -2.3        -2.25        -45.3       0         none   38,434
+main4    a3a977d      global route, hold     -32.4       -78.6        +4.8 (FF)   0         none   38,434
+main4    a3a977d      sign-off, routed       -44.5       -822         -16.5 (FF)  0         0      38,434
 =======  ===========  =====================  ==========  ===========  ==========  ========  =====  ============
 
 Runs e64, e32 and e32_nt were made while the flow scripts were being

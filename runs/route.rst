@@ -159,9 +159,23 @@ cells with the placer's moves), and cleared the wires of 955 nets. Its
 detailed routing then stopped 12 minutes in with DRT-1231: the scan
 enable pin of ``u_row_queue.amp_place[157]_reg``, on a net that the
 repair did not touch, had no access point left beside a new buffer. The
-next form of the stage clears the wires of the nets on such pins too, or
-all wires with the guides kept. The sign-off of section 6 therefore
-starts from routed.odb, without the hold ECO.
+sign-off of section 6 therefore starts from routed.odb, without the hold
+ECO.
+
+Two later forms of the stage ran on the same database of run main3: the
+flow/eco.tcl of commit a3a977d, and the same without its padding. Both
+cleared the
+wires of the new cells' nets and of every cell within 1 um of a new cell
+in its row and the rows above and below (491 cells added, 4,667 to 4,699
+cells beside them, about 8,350 nets), and retried detailed routing after
+clearing the nets of the cell named in a DRT-1231 message. The second
+also kept one free site on each side of every new cell. Both stopped
+again on DRT-1231 at the same pin, ``u_row_queue.amp_place[157]_reg/SE``,
+in the first iteration (about 12 minutes in), and again after its nets
+were cleared. A dump of the placement after the repair found no new cell
+within 3 um of that flop, so the loss of the access point does not come
+from a neighbour, and the stage stays out of the flow's default path
+(``FINAL_FROM ?= routed``). The cause is open.
 
 5. Run main3, detailed routing
 ==============================
@@ -390,3 +404,163 @@ The ``trim`` step then brings each leaf up to its target plus 15 ps in
 one round: a second round of incremental routing in the same session
 stopped the next buffer insertion (EST-0104), and a first try that
 refreshed between rounds stopped so.
+
+The trim inserted 845 buffers; setup repair then resized 20 cells and
+removed 2 buffers. After the trim, at SS on the global routes: setup
+-2.3 ps (total -2.25 ps), hold -45.3 ps, and leaf means
+
+=================  ======  ======  ======  =======
+Target             Leaves  Mean    Lowest  Highest
+=================  ======  ======  ======  =======
+clk_core 350       195     362.0   340.6   442.7
+clk_core 385       62      394.1   377.7   407.5
+clk_half 410       52      410.6   387.6   436.5
+clk_quarter 420    700     433.2   407.8   450.8
+=================  ======  ======  ======  =======
+
+against targets 15 ps above the kept ones. 51 pins still read over 320
+ps of slew, 44 of them on one net of ``u_row_queue`` (``place5202``, a
+BUFx5 with 53 loads over 42 um, 398 ps), which no later step repairs.
+
+The ``hold`` step, with the fast corner alone, read -78.2 ps of hold at
+FF and inserted 1,214 hold buffers on 737 endpoints (+4.8 ps after). The
+``detail`` session then read -32.4 ps of setup and -8.7 ps of hold at SS
+on the global routes; hold repair at SS inserted 20 buffers (+5.6 ps),
+and setup stayed at -32.4 ps (total -78.6 ps). The worst setup path runs
+from ``enc_first`` to ``u_ingress.align_event_seen_reg``: the port's
+budget counts from ``u_bank_writer.write_amp[194]_reg``, a hand-off
+register whose clock arrives at 416.4 ps, 86 ps after the capture
+register's, and a hold buffer from the fast corner's repair sits ahead
+of the port buffer. The flow's sessions read the SDC, and with it the
+reference register of each port budget (``at_mean_arrival``), before
+the parasitics are estimated.
+
+10. Run main4, detailed routing
+===============================
+
+Detailed routing of grt_hold.odb (after the SS hold repair of the
+``detail`` session) took 2 h 0 min in the router at 8 threads, peak 17.5
+GB, and ended with no violation after 9 iterations (43,812, 9,048, 7,834,
+552, 138, 54, 1, 1, 0): 746,668 um of wire (M2 147,531, M3 241,744, M4
+162,762, M5 69,923, M6 110,771, M7 13,935) and 1,093,606 vias. The stage
+took 7,944 s in all. More cells (hold, long-wire and trim buffers) gave
+more markers in the first iterations than in run main3 (33,475 after
+iteration 0) and four more iterations.
+
+``make clock-report-final`` on final.odb with final.spef (excerpt of
+build/lucknow_ilv/routed_clock/reports/clock_slow.txt and
+clock_fast.txt):
+
+::
+
+    corner slow
+    domain        sinks     mean      min      max     skew   target  verdict
+    clk_core       7143    349.6    315.7    417.7    102.0      350  insertion met, skew missed
+    clk_half        863    402.5    380.2    430.5     50.3      420  insertion met, skew met
+    clk_quarter    7113    434.7    409.4    456.3     47.0      420  insertion met, skew met
+    core->half          823     913      53.9      -8.5     53.9  met
+    half->core          397    1162       3.8     -44.0     44.0  met
+    core->quarter      6723    7394      79.8      32.7     79.8  met
+    quarter->core       299    1622     -15.1     -82.0     82.0  missed
+
+    corner fast
+    clk_core       7143    222.0    197.7    292.0     94.4        -  skew missed
+    clk_half        863    242.9    231.7    268.0     36.3        -  skew met
+    clk_quarter    7113    259.0    242.1    281.9     39.8        -  skew met
+    core->half          823     913      35.4     -11.9     35.4  met
+    half->core          397    1162      -4.0     -33.8     33.8  met
+    core->quarter      6723    7394      50.2       7.0     50.2  met
+    quarter->core       299    1622      -1.1     -43.4     43.4  met
+
+Every mean is now within 5% of its target at SS (run main3: half 368.9
+ps against 420), and three of the four cross-ratio groups are within 80
+ps at both corners (run main3: three missed at SS). Open: the core
+tree's skew (102.0 ps at SS, 94.4 ps at FF, against 80 ps), from the
+late core leaves that no trim can bring forward (442.7 ps on the global
+routes), and quarter to core at SS, 82.0 ps.
+
+11. Second full sign-off
+========================
+
+``make signoff SIGNOFF_FLAGS="--record -j 8"`` ran on the final database
+of run main4 (the flow of commit a3a977d, with signoff/pending holding
+the rows of run main3): final, GDS and extraction took 146 s, and the
+sign-off 33 minutes. Every check ran, and every open check had failures
+under its pending row. Its summary (build/signoff/lucknow_ilv, excerpt):
+
+::
+
+    N/A   frozen       the configuration freezes nothing
+    N/A   rebuilt      no [[rebuilt]] view is listed
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  design       14 of 14 items passed, 50 s
+    PASS  size         2 of 2 items passed, 50 s
+    PASS  structure    6 of 6 items passed, 60 s
+    N/A   antenna      the kit has no antenna rules
+    PASS  bench        14 of 14 items passed, 83 s
+    PASS  coverage     3 of 3 items passed, 134 s
+    PASS  crossings    3 of 3 items passed, 168 s
+    PASS  grid         7 of 7 items passed, 176 s
+    PASS  placement    4 of 4 items passed, 182 s
+    PASS  equiv        6 of 6 items passed, 190 s
+    PASS  gatesim      20 of 20 items passed, 593 s
+    PASS  lvs          7 of 7 items passed, 626 s
+    PASS  macros       7 of 7 items passed, 700 s
+    OPEN  electrical   6 of 13 items passed, 750 s
+    PASS  parasitics   3 of 3 items passed, 756 s
+    OPEN  slack        29 of 36 items passed, 762 s
+    PASS  corners      11 of 11 items passed, 762 s
+    PASS  power        3 of 3 items passed, 851 s
+    PASS  ir           2 of 2 items passed, 1417 s
+    PASS  exceptions   3 of 3 items passed, 1586 s
+    PASS  constrained  19 of 19 items passed, 1588 s
+    OPEN  clocks       13 of 16 items passed, 1588 s
+    PASS  sdc          21 of 21 items passed, 1590 s
+    PASS  drc          3 of 3 items passed, 1733 s
+    PASS  routing      5 of 5 items passed, 1737 s
+    PASS  mutants      2 of 2 items passed, 1745 s
+    PASS  rtl          7 of 7 items passed, 1990 s
+    N/A   levels       no macro is a hardened block with a gds and no netlist
+    PASS  goals        2 of 2 items passed, 0 s
+    N/A   faults       no [[fault]] is listed for this run
+    N/A   record       17 figures were written to runs/signoff.csv, not compared
+    SIGNOFF OPEN lucknow_ilv (not signed off): 25 passed; open: slack, clocks, electrical; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Its misses:
+
+============  ==========================================================
+Check         Miss
+============  ==========================================================
+slack         setup -44.5 ps at SS func (58 endpoints, total -822 ps;
+              worst ``u_frame_buffer.read_set_reg`` to
+              ``u_derotator.captured_data[61]_reg``); hold -13.3 ps at SS,
+              -16.3 ps at TT and -16.5 ps at FF in func (28 endpoints at
+              FF, worst ``rsp_ready`` to ``u_response.release_pointer[0]``),
+              -7.7 ps at FF in shift (27 endpoints)
+clocks        port skew 58.3 ps against 44.4 ps at clk_core at SS (18 of 516
+              port registers; TT 41.2 and FF 42.4 ps met); clock slew 92.4
+              ps against 60 ps at TT on 14 of 15,095 pins
+electrical    slew over 320 ps on 43 pins at SS (worst 376.9 ps), 10 at TT
+              and 3 at FF; ``scan_out[28]`` and ``scan_out[29]`` meet logic
+              with no buffer. Capacitance met
+============  ==========================================================
+
+Against run main3, hold misses fell from 190 endpoints at FF (-40.9 ps)
+to 28 (-16.5 ps), clock slew misses from 1,327 pins (266 ps) to 14 (92.4
+ps), slew misses at SS from 242 pins to 43, and port buffer misses from
+16 input ports to 2 scan outputs; capacitance is met. Setup at SS went
+from -24.9 ps on 4 endpoints to -44.5 ps on 58, and port skew at SS from
+54.9 ps on 5 port registers to 58.3 ps on 18. IR drop read 1.49% on VDD
+and 1.42% on VSS, power 70.4 mW at TT on the workload, wire 746,669 um.
+The figures were written to runs/signoff.csv.
+
+The project's own scripts then ran in the same target: the clock report
+on the extracted database failed on the misses of section 10 (listed in
+signoff/pending under clock_report); its late-SRAM copy was rejected;
+the cell report gave 10.1% SLVT of 93,788 cells and 59.5% utilization
+(21,863 of 36,752 um2), and its all-SLVT copy was rejected; the
+four-state run and its cut-reset case behaved as expected; the scan
+shift on the routed netlist flushed 32 of 32 chains (15,095 flops,
+lengths 419 to 477) and its capture changed 2,908 flops with none
+unknown (518 s).
+
