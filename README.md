@@ -33,7 +33,7 @@ test.
 The next table gives the targets against the measured figures. Unless
 another run is named, a figure comes from the sign-off of run main4, the
 database built by the flow of commit a3a977d (runs/route.rst, sections 9
-and 10; runs/signoff.csv). The figures of run main3 are in
+to 11; runs/signoff.csv). The figures of run main3 are in
 runs/route.rst, sections 5 to 7.
 
 | Target | Required | Measured | Run |
@@ -86,8 +86,12 @@ loads, two scan outputs without a buffer, and the core tree's skew and
 one cross-ratio group from the late core leaves. The hold ECO on the
 routed database (flow/eco.tcl) stops in detailed routing on DRT-1231 at
 a pin that no new cell stands beside, so it is not in the flow's default
-path (runs/route.rst, section 4). The cell count is about 58% above the
-plan's estimate at the smallest table size (runs/synthesis.rst gives the
+path (runs/route.rst, section 4). The next run is planned to estimate
+parasitics before each session reads the SDC, so that each port budget
+counts from the register that sign-off picks; to run repair_design after
+every timing repair, with no buffer removal after the trim; and to look
+again at the late core leaves. None of this has run yet. The cell count
+is about 58% above the plan's estimate at the smallest table size (runs/synthesis.rst gives the
 breakdown). The locked limits have no budget for `enc_ready` as an
 output or `rsp_ready` as an input, so those two budgets are entered in
 the sign-off configuration and the func SDC (interface specification,
