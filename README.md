@@ -81,8 +81,8 @@ Open, each listed in signoff/pending: setup at SS (58 endpoints, among
 them input-port paths whose budget counts from a hand-off register that
 the flow's sessions pick before the parasitics are estimated), hold at
 SS, TT and FF, port skew at SS, clock slew on 14 pins, slew on 43 pins
-of repair buffers that the setup repair after the trim left with too many
-loads, two scan outputs without a buffer, and the core tree's skew and
+at SS (repair buffers of the schedule table and one `u_row_queue` net
+with 53 loads, which no step after the trim repairs), two scan outputs without a buffer, and the core tree's skew and
 one cross-ratio group from the late core leaves. The hold ECO on the
 routed database (flow/eco.tcl) stops in detailed routing on DRT-1231 at
 a pin that no new cell stands beside, so it is not in the flow's default
