@@ -54,6 +54,11 @@ modes    = ["func"]
 input_ns = [0.0, 0.400]
 
 [[timing.port]]
+name      = "enc_ready"
+modes     = ["func"]
+output_ns = [0.0, 0.400]
+
+[[timing.port]]
 name      = "map_*"
 modes     = ["func"]
 output_ns = [0.0, 0.356]
@@ -62,6 +67,11 @@ output_ns = [0.0, 0.356]
 name      = "rsp_*"
 modes     = ["func"]
 output_ns = [0.0, 0.445]
+
+[[timing.port]]
+name      = "rsp_ready"
+modes     = ["func"]
+input_ns  = [0.0, 0.445]
 
 # ----------------------------------------------------------------------
 # Throughput and latency from the workload bench
@@ -74,3 +84,11 @@ min    = 16.0
 [[goal]]
 figure = "bench_max_latency_cycles"
 max    = 24
+
+# ----------------------------------------------------------------------
+# Outline at RTL freeze: 54% starting utilization, 1.2 wide to 1 high
+# ----------------------------------------------------------------------
+
+[[goal]]
+figure = "die_area_um2"
+max    = 38435                     # 214.704 x 179.010 um

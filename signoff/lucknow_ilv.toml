@@ -35,16 +35,6 @@ driver  = "BUFx4_ASAP7_75t_R"
 load_ff = 5
 
 [[timing.port]]
-name      = "enc_ready"
-modes     = ["func"]
-output_ns = [0.0, 0.400]
-
-[[timing.port]]
-name     = "rsp_ready"
-modes    = ["func"]
-input_ns = [0.0, 0.445]
-
-[[timing.port]]
 name      = "*"
 modes     = ["shift"]
 input_ns  = [0.0, 0.400]
