@@ -168,7 +168,11 @@ TRIM_IN   := $(BUILD)/grt_split.odb flow/route.tcl flow/clock_trim.tcl flow/comm
              constraints/func.sdc
 HOLD_IN   := $(BUILD)/grt.odb flow/route.tcl flow/clock_trim.tcl flow/common.tcl flow/config.tcl \
              constraints/func.sdc
-DRT_IN    := $(BUILD)/grt_hold.odb flow/route.tcl flow/clock_trim.tcl flow/common.tcl flow/config.tcl \
+HOLD_FAST_IN  := $(BUILD)/grt_hold.odb flow/route.tcl flow/clock_trim.tcl flow/common.tcl flow/config.tcl \
+                 constraints/func.sdc
+HOLD_SHIFT_IN := $(BUILD)/grt_hold_fast.odb flow/route.tcl flow/clock_trim.tcl flow/common.tcl flow/config.tcl \
+                 constraints/shift.sdc
+DRT_IN    := $(BUILD)/grt_hold_shift.odb flow/route.tcl flow/clock_trim.tcl flow/common.tcl flow/config.tcl \
              constraints/func.sdc
 ECO_SPEF_IN := $(BUILD)/routed.odb flow/extract.tcl flow/common.tcl flow/config.tcl
 ECO_IN    := $(BUILD)/routed.odb $(BUILD)/routed.spef flow/eco.tcl flow/common.tcl \
@@ -184,6 +188,8 @@ route: $(call after,cts)
 	$(call stage,grt_split,$(SPLIT_IN),ROUTE_STEP=split $(ROUTE_OPENROAD) flow/route.tcl,$(BUILD)/grt_split.odb)
 	$(call stage,grt_trim,$(TRIM_IN),ROUTE_STEP=trim $(ROUTE_OPENROAD) flow/route.tcl,$(BUILD)/grt.odb)
 	$(call stage,grt_hold,$(HOLD_IN),ROUTE_STEP=hold $(ROUTE_OPENROAD) flow/route.tcl,$(BUILD)/grt_hold.odb)
+	$(call stage,grt_hold_fast,$(HOLD_FAST_IN),ROUTE_STEP=hold_fast $(ROUTE_OPENROAD) flow/route.tcl,$(BUILD)/grt_hold_fast.odb)
+	$(call stage,grt_hold_shift,$(HOLD_SHIFT_IN),ROUTE_STEP=hold_shift SDC_FILE=constraints/shift.sdc $(ROUTE_OPENROAD) flow/route.tcl,$(BUILD)/grt_hold_shift.odb)
 	$(call stage,drt,$(DRT_IN),ROUTE_STEP=detail $(ROUTE_OPENROAD) flow/route.tcl,$(BUILD)/routed.odb)
 
 # Hold repair at FF alone on the routed database, with its extraction
@@ -285,7 +291,8 @@ signoff: $(call after,final) extract picture
 clean:
 	rm -rf $(STAMPS) $(LOGS) $(BUILD)/reports
 	rm -f $(BUILD)/floorplan.odb $(BUILD)/pdn.odb $(BUILD)/placed.odb $(BUILD)/placed_bad.odb $(BUILD)/placed.png
-	rm -f $(BUILD)/cts_tree.odb $(BUILD)/cts.odb $(BUILD)/grt_repair.odb $(BUILD)/grt_split.odb $(BUILD)/grt.odb $(BUILD)/grt_hold.odb $(BUILD)/routed.odb
+	rm -f $(BUILD)/cts_tree.odb $(BUILD)/cts.odb $(BUILD)/grt_repair.odb $(BUILD)/grt_split.odb $(BUILD)/grt.odb $(BUILD)/grt_hold.odb \
+	      $(BUILD)/grt_hold_fast.odb $(BUILD)/grt_hold_shift.odb $(BUILD)/routed.odb
 	rm -f $(BUILD)/routed.spef $(BUILD)/eco.odb
 	rm -f $(BUILD)/final.odb $(BUILD)/final.def $(BUILD)/final.v $(BUILD)/final.gds
 	rm -f $(BUILD)/final.spef $(BUILD)/final_bad.odb $(BUILD)/clock_bad.odb

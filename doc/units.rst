@@ -112,8 +112,8 @@ that set in the next half cycle.
 3.7 Frame buffer to de-rotator
 ------------------------------
 
-The half-domain registers ``read_valid``, ``read_set``, ``read_step[7:0]`` and
-``read_phase`` are loaded at the same edge at which the macros capture the
+The half-domain registers ``read_valid``, ``read_set[5:0]`` (one equal copy
+for each bank's select), ``read_step[7:0]`` and ``read_phase`` are loaded at the same edge at which the macros capture the
 read address, so they are aligned with the macro outputs
 ``set_data[1:0][5:0][63:0]`` (banks A0 to A3, then S0 and S1). The
 de-rotator captures them at the core edge in the middle of that half

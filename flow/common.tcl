@@ -36,6 +36,26 @@ proc load_design {odb corners} {
     unset_dont_use $::scan_resize_cells
 }
 
+# Estimates parasitics (on the global routes where the database has them)
+# and reads the SDC again. Each port budget counts from the register whose
+# arrival is nearest the mean (at_mean_arrival), and without parasitics
+# the first reading picks another one than sign-off does: the worst input
+# path of run main4 counted from a hand-off register 86 ps after its
+# capture register (runs/route.rst, section 11). The set_load of the
+# second reading needs a second estimate to be timed.
+proc estimate_with_sdc {} {
+    global sdc_file
+    set_propagated_clock [all_clocks]
+    set source [expr {[grt::have_routes] ? "-global_routing" : "-placement"}]
+    estimate_parasitics $source
+    if {[catch {read_sdc $sdc_file} message]} {
+        puts $::errorInfo
+        utl::error FLW 90 "$sdc_file failed on the second reading: $message"
+    }
+    set_propagated_clock [all_clocks]
+    estimate_parasitics $source
+}
+
 proc report_corner_slack {stage corners} {
     foreach corner $corners {
         foreach {check delay} {setup max hold min} {

@@ -181,6 +181,39 @@ if {$cts_step eq "tree"} {
     if {[llength $handoff_pins] == 0} {
         utl::error FLW 69 "No core register faces clk_half or clk_quarter."
     }
+
+    # Port registers stay on the core target. Sign-off holds each register
+    # on a port path within 44.4 ps of its domain's mean, and in run main4
+    # the hand-off target (35 ps above the core's) left 9 ps for the spread:
+    # u_response.handoff_data[4]_reg, a port register of the hand-off
+    # group, read 58.3 ps above the mean at SS.
+    proc port_registers {} {
+        set cells {}
+        set data_inputs {}
+        foreach port [all_inputs] {
+            if {[get_full_name $port] ni {clk_core scan_clk scan_en scan_mode}} {
+                lappend data_inputs $port
+            }
+        }
+        foreach pin [get_fanout -from $data_inputs -endpoints_only -flat] {
+            dict set cells [get_full_name [get_cells -of_objects $pin]] 1
+        }
+        foreach pin [get_fanin -to [all_outputs] -startpoints_only -flat] {
+            if {[llength [get_ports -quiet [get_full_name $pin]]] == 0} {
+                dict set cells [get_full_name [get_cells -of_objects $pin]] 1
+            }
+        }
+        return $cells
+    }
+    set port_cells [port_registers]
+    set kept {}
+    foreach iterm $handoff_pins {
+        if {![dict exists $port_cells [[$iterm getInst] getName]]} {
+            lappend kept $iterm
+        }
+    }
+    utl::info FLW 91 "[dict size $port_cells] port registers; [expr {[llength $handoff_pins] - [llength $kept]}] of them left out of the hand-off group."
+    set handoff_pins $kept
     set load_pins {}
     foreach iterm $handoff_pins {
         lappend load_pins [sta_pin $iterm]
@@ -273,11 +306,11 @@ if {$cts_step eq "tree"} {
     # Root drive
     # ----------------------------------------------------------------------
 
-    # The tree roots land in the middle of the die, about 180 um of wire
-    # from the clk_core pin at the south-east corner. A strong buffer next
-    # to the multiplexer and to each divider gate drives that wire, because
-    # the AO22x2 and the ICGx4 are slow on it. The hand-off buffer drives
-    # its own.
+    # The tree roots land near the middle of their sinks, about 100 um of
+    # wire above the clk_core pin on the south edge (flow/pins.tcl). A
+    # strong buffer next to the multiplexer and to each divider gate drives
+    # that wire, because the AO22x2 and the ICGx4 are slow on it. The
+    # hand-off buffer drives its own.
     proc drive_root {net loads name} {
         set pins {}
         foreach iterm $loads {
@@ -337,9 +370,49 @@ if {$cts_step eq "tree"} {
     # made the core tree one level deeper in part (depth 5 to 6), its mean
     # 15 ps later and its spread 95 ps against 47. So the builder keeps its
     # clusters, and each leaf of more than 30 sinks or 40 um is split into
-    # slabs along its longer side, each driven by a copy of the leaf buffer
-    # from the same net: the depth stays, and the trim below balances the
+    # slabs (bisect_sinks), each driven by a copy of the leaf buffer from
+    # the same net: the depth stays, and the trim below balances the
     # copies.
+    # Slabs by recursive bisection along the longer side: a set is cut at
+    # the widest gap between neighbouring sinks where that gap exceeds
+    # max_gap, and otherwise at the median while it has more than
+    # max_sinks sinks or a half-perimeter over max_span (database units).
+    # Contiguous slabs along one axis, as in run main4, put sinks on both
+    # sides of the keep-out into one slab: a BUFx16f copy then drove 9
+    # write-data registers 65 um apart and read 92.4 ps of clock slew at
+    # TT against 60.
+    proc bisect_sinks {points max_sinks max_span max_gap} {
+        set xs [lmap point $points {lindex $point 1}]
+        set ys [lmap point $points {lindex $point 2}]
+        set width  [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+        set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+        set count [llength $points]
+        if {$count < 2} {
+            return [list $points]
+        }
+        set axis [expr {$width >= $height ? 1 : 2}]
+        set points [lsort -integer -index $axis $points]
+        set widest 0
+        set best 1
+        for {set index 1} {$index < $count} {incr index} {
+            set gap [expr {[lindex $points $index $axis] - [lindex $points [expr {$index - 1}] $axis]}]
+            if {$gap > $widest} {
+                set widest $gap
+                set best $index
+            }
+        }
+        if {$widest > $max_gap} {
+            set cut $best
+        } elseif {$count > $max_sinks || $width + $height > $max_span} {
+            set cut [expr {$count / 2}]
+        } else {
+            return [list $points]
+        }
+        return [concat \
+            [bisect_sinks [lrange $points 0 [expr {$cut - 1}]] $max_sinks $max_span $max_gap] \
+            [bisect_sinks [lrange $points $cut end] $max_sinks $max_span $max_gap]]
+    }
+
     proc split_leaves {block max_sinks max_span} {
         set splits 0
         set copies 0
@@ -374,12 +447,12 @@ if {$cts_step eq "tree"} {
             if {$parts < 2} {
                 continue
             }
-            set parts [expr {min($parts, [llength $sinks])}]
-            set points [lsort -real -index [expr {$width >= $height ? 1 : 2}] $points]
             set input [[$buffer findITerm A] getNet]
-            set size [expr {double([llength $points]) / $parts}]
-            for {set part 0} {$part < $parts} {incr part} {
-                set slab [lrange $points [expr {int(round($part * $size))}] [expr {int(round(($part + 1) * $size)) - 1}]]
+            set part 0
+            # Slabs keep up to 1.5 times the span that starts a split, and
+            # no gap of more than half of it.
+            set dbu [$block getDbUnitsPerMicron]
+            foreach slab [bisect_sinks $points $max_sinks [expr {1.5 * $max_span * $dbu}] [expr {0.5 * $max_span * $dbu}]] {
                 set cx [expr {int([tcl::mathop::+ {*}[lmap point $slab {lindex $point 1}]] / [llength $slab])}]
                 set cy [expr {int([tcl::mathop::+ {*}[lmap point $slab {lindex $point 2}]] / [llength $slab])}]
                 if {$part == 0} {
@@ -399,6 +472,7 @@ if {$cts_step eq "tree"} {
                 }
                 $copy setLocation $cx $cy
                 $copy setPlacementStatus PLACED
+                incr part
             }
             incr splits
         }
@@ -530,6 +604,37 @@ foreach bterm [$block getBTerms] {
         utl::info FLW 76 "Port [$bterm getName] buffered by insert_buffer."
     }
 }
+
+# Every output port that meets logic gets a buffer next to its pin as
+# well: in run main4 the chain ends scan_out[28] and scan_out[29] were
+# driven by their flops directly (sign-off's port_buffers).
+foreach bterm [$block getBTerms] {
+    if {[$bterm getIoType] ne "OUTPUT" || [$bterm getNet] eq "NULL"} {
+        continue
+    }
+    set net [$bterm getNet]
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ([string match BUF* [[[$driver getInst] getMaster] getName]]
+                              && [llength [$net getITerms]] == 1)} {
+        continue
+    }
+    # The new buffer drives the port alone; the logic stays on the net.
+    set name "port_buffer_out_[regsub -all {[^A-Za-z0-9]} [$bterm getName] _]"
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $port_buffer_cell] $name]
+    set port_net [odb::dbNet_create $block $name]
+    [$buffer findITerm A] connect $net
+    $bterm connect $port_net
+    [$buffer findITerm Y] connect $port_net
+    lassign [$bterm getFirstPinLocation] found x y
+    set core_box [$block getCoreArea]
+    set width [[$buffer getMaster] getWidth]
+    set height [[$buffer getMaster] getHeight]
+    $buffer setLocation [expr {min(max($x, [$core_box xMin]), [$core_box xMax] - $width)}] \
+        [expr {min(max($y, [$core_box yMin]), [$core_box yMax] - $height)}]
+    $buffer setPlacementStatus PLACED
+    utl::info FLW 92 "Output port [$bterm getName] gets buffer $name."
+}
+global_connect
 detailed_placement
 
 # ----------------------------------------------------------------------

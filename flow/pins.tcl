@@ -21,6 +21,23 @@ foreach bterm [$block getBTerms] {
     }
 }
 
+# The clock entry is placed, not left to the pin placer, which put
+# clk_core at the south-east corner, about 180 um of wire from the tree
+# roots (run main4). clk_core and scan_clk stand on the south edge under
+# the centroid of the clk_core sinks (x 83.0 um in run main4's placement,
+# 7,143 sinks), where the root multiplexer, the divider gates and the
+# hand-off buffer are put before the trees are built (flow/cts.tcl).
+set clock_pin_x     83.0
+set clock_pin_pitch 1.92
+set clock_pin_size  {0.024 0.084}
+set offset 0.0
+foreach name {clk_core scan_clk} {
+    place_pin -pin_name $name -layer M5 -location [list [expr {$clock_pin_x + $offset}] 0.0] \
+        -pin_size $clock_pin_size -force_to_die_boundary
+    set offset [expr {$offset + $clock_pin_pitch}]
+    set south [lsearch -all -inline -not -exact $south $name]
+}
+
 set_io_pin_constraint -pin_names $west  -region left:*
 set_io_pin_constraint -pin_names $east  -region right:*
 set_io_pin_constraint -pin_names $south -region bottom:*

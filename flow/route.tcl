@@ -13,17 +13,28 @@ source flow/clock_trim.tcl
 # reads it and writes grt_split.odb: the split of crowded clock nets.
 # ROUTE_STEP=trim reads that and writes grt.odb, with the slow corner
 # alone: the clock trim on the global routes and setup repair.
-# ROUTE_STEP=hold reads grt.odb and writes grt_hold.odb,
-# with the fast corner alone: hold repair. ROUTE_STEP=detail reads
-# grt_hold.odb and writes routed.odb. Each is a session of its own, so
-# that a change to a later step does not repeat the earlier ones, and so
-# that each corner is timed alone: with both loaded, a divided clock
-# takes part of its latency up to its gate from the other corner, which
-# hid 299 hold misses at FF from the repair of run main3 and would move
-# the trim (runs/route.rst, section 3).
+# ROUTE_STEP=hold reads grt.odb and writes grt_hold.odb, with the slow
+# and the fast corner: hold repair that sees setup at SS. ROUTE_STEP=
+# hold_fast reads that and writes grt_hold_fast.odb, with the fast corner
+# alone, and ROUTE_STEP=hold_shift (SDC_FILE=constraints/shift.sdc) writes
+# grt_hold_shift.odb: hold repair in shift mode at FF. ROUTE_STEP=detail
+# reads grt_hold_shift.odb and writes routed.odb. Each is a session of its
+# own, so that a change to a later step does not repeat the earlier ones,
+# and so that the clock trim times one corner alone: with both loaded, a
+# divided clock takes part of its latency up to its gate from the other
+# corner, which hid 299 hold misses at FF from the repair of run main3
+# and would move the trim (runs/route.rst, section 3).
 set route_step [expr {[info exists ::env(ROUTE_STEP)] ? $::env(ROUTE_STEP) : "global"}]
-if {$route_step ni {global split trim hold detail}} {
-    utl::error FLW 80 "ROUTE_STEP must be global, split, trim, hold or detail, not $route_step."
+if {$route_step ni {global split trim hold hold_fast hold_shift detail}} {
+    utl::error FLW 80 "ROUTE_STEP must be global, split, trim, hold, hold_fast, hold_shift or detail, not $route_step."
+}
+
+# Every repair of timing is followed by one of slew and capacitance, with
+# a fifth of the limits in hand and nets cut at 60 um: in run main4 no
+# step after the trim ran it, and a u_row_queue net (place5202, 53 loads)
+# came out at 398 ps against 320 (runs/route.rst, section 11).
+proc repair_electrical {} {
+    repair_design -slew_margin 20 -cap_margin 20 -max_wire_length 60
 }
 
 # Detailed routing is most of the run time and scales with threads; the
@@ -78,7 +89,7 @@ if {$route_step eq "global"} {
         -congestion_iterations 100 \
         -congestion_report_file $reports/grt_congestion.rpt \
         -verbose
-    estimate_parasitics -global_routing
+    estimate_with_sdc
     report_corner_slack groute {slow}
     report_tns
 
@@ -92,8 +103,9 @@ if {$route_step eq "global"} {
     # select nets of run main3 came out up to 488.6 ps where the global
     # routes read under 454.5 ps (runs/route.rst, section 8).
     global_route -start_incremental
-    repair_design -slew_margin 20 -cap_margin 20 -max_wire_length 60
+    repair_electrical
     repair_timing -setup -repair_tns 100 -max_passes 4
+    repair_electrical
     detailed_placement
     check_placement -verbose
     global_route -end_incremental -congestion_report_file $reports/grt_congestion_repair.rpt
@@ -121,7 +133,7 @@ if {$route_step eq "global"} {
     if {![grt::have_routes]} {
         utl::error FLW 89 "grt_repair.odb holds no global routes."
     }
-    estimate_parasitics -global_routing
+    estimate_with_sdc
     detailed_placement
     global_route -start_incremental
     split_trunks $block 16 1000.0
@@ -144,7 +156,7 @@ if {$route_step eq "global"} {
     if {![grt::have_routes]} {
         utl::error FLW 89 "grt_split.odb holds no global routes."
     }
-    estimate_parasitics -global_routing
+    estimate_with_sdc
 
     # The tree stage trims on clock wires estimated on M5. Routed, the
     # trunks of run main3 ran on M6 and M7 and its half tree came out 43 ps
@@ -171,8 +183,13 @@ if {$route_step eq "global"} {
     set trimmed [trim_branches $branches $trim_buffer $trim_steps 1 $trim_allowance {}]
     utl::info FLW 87 "$trimmed trim buffers on the global routes."
 
-    # The trim moves capture and launch edges, so setup is repaired again.
-    repair_timing -setup -repair_tns 100 -max_passes 2
+    # The trim moves capture and launch edges, so setup is repaired again,
+    # with 10 ps in hand for the hold buffers and detailed routing (run
+    # main4 lost 30 ps of setup at SS across its hold step and 12 ps more
+    # in routing). Buffers are not removed here: in run main4 this repair
+    # removed 2, and the slew repair of the earlier steps is not undone.
+    repair_timing -setup -setup_margin 10 -skip_buffer_removal -repair_tns 100 -max_passes 2
+    repair_electrical
     detailed_placement
     check_placement -verbose
     global_route -end_incremental -congestion_report_file $reports/grt_congestion_trim.rpt
@@ -191,54 +208,73 @@ if {$route_step eq "global"} {
 
     write_db $build_dir/grt.odb
 
-} elseif {$route_step eq "hold"} {
+} elseif {$route_step in {hold hold_fast hold_shift}} {
 
     # ----------------------------------------------------------------------
-    # Hold repair at FF on the global routes
+    # Hold repair on the global routes
     # ----------------------------------------------------------------------
 
-    load_design grt.odb {fast}
-    set_propagated_clock [all_clocks]
+    # hold: SS and FF loaded, so that a hold buffer is placed only where
+    # setup at SS keeps 10 ps. In run main4 hold was repaired with FF alone
+    # and setup at SS went from -2.3 to -32.4 ps across that step
+    # (runs/route.rst, section 10). With two corners, the divided clocks'
+    # latency up to their gates mixes the corners and hides some crossing
+    # misses at FF, so hold_fast repairs what is left with FF alone, and
+    # hold_shift does the same in shift mode, where the scan paths are
+    # timed (sign-off read -7.7 ps of hold at FF in shift mode in run main4).
+    set steps {
+        hold       {grt.odb           grt_hold.odb       {slow fast}}
+        hold_fast  {grt_hold.odb      grt_hold_fast.odb  {fast}}
+        hold_shift {grt_hold_fast.odb grt_hold_shift.odb {fast}}
+    }
+    lassign [dict get $steps $route_step] input output corners
+    if {$route_step eq "hold_shift" && ![string match *shift.sdc $sdc_file]} {
+        utl::error FLW 93 "hold_shift needs SDC_FILE=constraints/shift.sdc, not $sdc_file."
+    }
+    load_design $input $corners
     set block [ord::get_db_block]
     if {![grt::have_routes]} {
-        utl::error FLW 88 "grt.odb holds no global routes."
+        utl::error FLW 88 "$input holds no global routes."
     }
-    estimate_parasitics -global_routing
-    report_corner_slack ghold {fast}
+    estimate_with_sdc
+    report_corner_slack ${route_step}_in $corners
+    detailed_placement
 
     global_route -start_incremental
-    if {[catch {repair_timing -hold -hold_margin 5 -max_buffer_percent 10} message]} {
+    set margins [expr {$route_step eq "hold" ? "-setup_margin 10" : ""}]
+    if {[catch {repair_timing -hold -hold_margin 5 {*}$margins -max_buffer_percent 10} message]} {
         utl::warn FLW 82 "Hold repair stopped: $message"
     }
+    repair_electrical
     detailed_placement
     check_placement -verbose
-    global_route -end_incremental -congestion_report_file $reports/grt_congestion_hold.rpt
+    global_route -end_incremental -congestion_report_file $reports/grt_congestion_$route_step.rpt
 
     global_connect
     estimate_parasitics -global_routing
-    report_corner_slack grepaired {fast}
+    report_corner_slack ${route_step}_out $corners
     report_tns
-    write_db $build_dir/grt_hold.odb
+    write_db $build_dir/$output
 
 } else {
 
-    load_design grt_hold.odb {slow}
+    load_design grt_hold_shift.odb {slow}
     set block [ord::get_db_block]
     if {![grt::have_routes]} {
-        utl::error FLW 83 "grt_hold.odb holds no global routes."
+        utl::error FLW 83 "grt_hold_shift.odb holds no global routes."
     }
 
     # Hold at SS, where the fast corner's repair leaves some paths short
     # (the trimmed tree read -45.3 ps of hold at SS on the global routes of
     # run main4), then setup at SS after the hold buffers
-    set_propagated_clock [all_clocks]
-    estimate_parasitics -global_routing
+    estimate_with_sdc
     report_corner_slack gdetail {slow}
     detailed_placement
     global_route -start_incremental
     if {[catch {repair_timing -hold -hold_margin 5 -max_buffer_percent 10} message]} {
         utl::warn FLW 82 "Hold repair stopped: $message"
     }
+    repair_electrical
     detailed_placement
     check_placement -verbose
     global_route -end_incremental -congestion_report_file $reports/grt_congestion_detail.rpt

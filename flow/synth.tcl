@@ -73,6 +73,13 @@ hierarchy -check -top $design_name
 
 select -assert-none t:\$dlatch t:\$adlatch t:\$dlatchsr t:\$_DLATCH*
 
+# A register whose wire carries the keep attribute is a deliberate copy
+# (the per-bank read set of the frame buffer): its flop is kept too, or
+# opt_merge folds the copies back into one register.
+yosys proc
+setattr -set keep 1 w:* a:keep %i %ci1:+\$dff\[Q\] t:\$dff %i
+select -assert-min 6 t:\$dff a:keep %i
+
 # ----------------------------------------------------------------------
 # Generic synthesis by module
 # ----------------------------------------------------------------------

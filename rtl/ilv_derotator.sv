@@ -10,7 +10,7 @@ module ilv_derotator (
     input  logic [1:0]            phase,
 
     input  logic                  read_valid,
-    input  logic                  read_set,
+    input  logic [5:0]            read_set,
     input  logic [7:0]            read_step,
     input  logic                  read_phase,
     input  logic [1:0][5:0][63:0] set_data,
@@ -49,7 +49,9 @@ module ilv_derotator (
     );
 
     always_ff @(posedge capture_clock) begin
-        captured_data <= set_data[read_set];
+        for (int bank = 0; bank < 6; bank++) begin
+            captured_data[bank] <= set_data[read_set[bank]][bank];
+        end
         captured_step <= read_step;
         captured_phase <= read_phase;
     end

@@ -17,7 +17,7 @@ module ilv_frame_buffer (
     input  logic                  write_phase,
 
     output logic                  read_valid,
-    output logic                  read_set,
+    output logic [5:0]            read_set,
     output logic [7:0]            read_step,
     output logic                  read_phase,
     output logic [1:0][5:0][63:0] set_data
@@ -77,9 +77,23 @@ module ilv_frame_buffer (
         issue_set <= next_set;
         issue_step <= next_step;
         issue_phase <= next_phase;
-        read_set <= issue_set;
         read_step <= issue_step;
         read_phase <= issue_phase;
+    end
+
+    // One copy of the read set per bank: each copy steers only its own
+    // bank's 64-bit select in the de-rotator and is placed with it. A
+    // single register steering all 384 bits across the macro field missed
+    // setup at SS by 44.5 ps in run main4. Synthesis keeps the copies
+    // (the keep attribute; flow/synth.tcl).
+    for (genvar bank = 0; bank < 6; bank++) begin : g_read_set
+        (* keep *) logic copy;
+
+        always_ff @(posedge clk_half) begin
+            copy <= issue_set;
+        end
+
+        assign read_set[bank] = copy;
     end
 
     always_ff @(posedge clk_half) begin

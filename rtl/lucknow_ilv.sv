@@ -255,7 +255,7 @@ module lucknow_ilv #(
     // ==================================================================
 
     logic                read_valid;
-    logic                read_set;
+    logic [5:0]          read_set;
     logic [7:0]          read_step;
     logic                read_phase;
     logic [1:0][5:0][63:0] set_data;
