@@ -175,11 +175,14 @@ HOLD_SHIFT_IN := $(BUILD)/grt_hold_fast.odb flow/route.tcl flow/clock_trim.tcl f
 DRT_IN    := $(BUILD)/grt_hold_shift.odb flow/route.tcl flow/clock_trim.tcl flow/common.tcl flow/config.tcl \
              constraints/func.sdc
 ECO_SPEF_IN := $(BUILD)/routed.odb flow/extract.tcl flow/common.tcl flow/config.tcl
-ECO_IN    := $(BUILD)/routed.odb $(BUILD)/routed.spef flow/eco.tcl flow/common.tcl \
-             flow/config.tcl constraints/func.sdc
-# The database that the final stage starts from: routed, or eco for the
-# hold repair at FF after detailed routing (runs/route.rst, section 4)
-FINAL_FROM ?= routed
+ECO_COMMON := $(BUILD)/routed.spef flow/eco.tcl flow/common.tcl flow/config.tcl
+ECO_SETUP_IN := $(BUILD)/routed.odb $(ECO_COMMON) constraints/func.sdc
+ECO_SLOW_IN  := $(BUILD)/eco_setup.odb $(ECO_COMMON) constraints/func.sdc
+ECO_FAST_IN  := $(BUILD)/eco_hold_slow.odb $(ECO_COMMON) constraints/func.sdc
+ECO_SHIFT_IN := $(BUILD)/eco_hold_fast.odb $(ECO_COMMON) constraints/shift.sdc
+# The database that the final stage starts from: eco, after the
+# flavour swaps on the routed database (flow/eco.tcl), or routed
+FINAL_FROM ?= eco
 FINAL_IN  := $(BUILD)/$(FINAL_FROM).odb flow/final.tcl flow/common.tcl flow/config.tcl
 GDS_IN    := $(BUILD)/final.def scripts/stream_gds.py
 
@@ -192,10 +195,14 @@ route: $(call after,cts)
 	$(call stage,grt_hold_shift,$(HOLD_SHIFT_IN),ROUTE_STEP=hold_shift SDC_FILE=constraints/shift.sdc $(ROUTE_OPENROAD) flow/route.tcl,$(BUILD)/grt_hold_shift.odb)
 	$(call stage,drt,$(DRT_IN),ROUTE_STEP=detail $(ROUTE_OPENROAD) flow/route.tcl,$(BUILD)/routed.odb)
 
-# Hold repair at FF alone on the routed database, with its extraction
+# Flavour swaps for the last setup and hold misses on the routed
+# database, with its extraction, one corner and mode a session
 eco: $(call after,route)
 	$(call stage,extract_routed,$(ECO_SPEF_IN),EXTRACT_STAGE=routed $(OPENROAD) flow/extract.tcl,$(BUILD)/routed.spef)
-	$(call stage,eco,$(ECO_IN),$(ROUTE_OPENROAD) flow/eco.tcl,$(BUILD)/eco.odb)
+	$(call stage,eco_setup,$(ECO_SETUP_IN),ECO_STEP=setup $(OPENROAD) flow/eco.tcl,$(BUILD)/eco_setup.odb)
+	$(call stage,eco_hold_slow,$(ECO_SLOW_IN),ECO_STEP=hold_slow $(OPENROAD) flow/eco.tcl,$(BUILD)/eco_hold_slow.odb)
+	$(call stage,eco_hold_fast,$(ECO_FAST_IN),ECO_STEP=hold_fast $(OPENROAD) flow/eco.tcl,$(BUILD)/eco_hold_fast.odb)
+	$(call stage,eco_hold_shift,$(ECO_SHIFT_IN),ECO_STEP=hold_shift SDC_FILE=constraints/shift.sdc $(OPENROAD) flow/eco.tcl,$(BUILD)/eco.odb)
 
 final: $(call after,$(if $(filter eco,$(FINAL_FROM)),eco,route))
 	$(call stage,final,$(FINAL_IN),FINAL_FROM=$(FINAL_FROM) $(OPENROAD) flow/final.tcl,$(BUILD)/final.odb)
@@ -293,7 +300,7 @@ clean:
 	rm -f $(BUILD)/floorplan.odb $(BUILD)/pdn.odb $(BUILD)/placed.odb $(BUILD)/placed_bad.odb $(BUILD)/placed.png
 	rm -f $(BUILD)/cts_tree.odb $(BUILD)/cts.odb $(BUILD)/grt_repair.odb $(BUILD)/grt_split.odb $(BUILD)/grt.odb $(BUILD)/grt_hold.odb \
 	      $(BUILD)/grt_hold_fast.odb $(BUILD)/grt_hold_shift.odb $(BUILD)/routed.odb
-	rm -f $(BUILD)/routed.spef $(BUILD)/eco.odb
+	rm -f $(BUILD)/routed.spef $(BUILD)/eco_setup.odb $(BUILD)/eco_hold_slow.odb $(BUILD)/eco_hold_fast.odb $(BUILD)/eco.odb
 	rm -f $(BUILD)/final.odb $(BUILD)/final.def $(BUILD)/final.v $(BUILD)/final.gds
 	rm -f $(BUILD)/final.spef $(BUILD)/final_bad.odb $(BUILD)/clock_bad.odb
 

@@ -1,159 +1,185 @@
 # ======================================================================
 # eco.tcl
-# Hold repair at the fast corner on the routed database
+# Threshold-voltage swaps on the routed database
 # ======================================================================
 #
-# Hold is repaired at FF on the global routes (flow/route.tcl,
-# ROUTE_STEP=hold); detailed routing then moves delays by some ps. This
-# stage loads the fast corner alone, as sign-off times it, with
-# parasitics extracted from routed.odb, inserts hold buffers where hold
-# is still missed, places only the new cells and routes the nets that
-# they touch and those of the cells beside them.
+# The last setup and hold misses after detailed routing are repaired by
+# swapping cells to a faster or slower flavour of the same cell. Flavours
+# share their footprint and pins, so no cell moves and no wire changes;
+# the extraction of routed.odb stays valid apart from pin capacitance.
+# A buffer-based hold ECO stopped in detailed routing on DRT-1231 (run
+# main3, runs/route.rst, section 4), and none is run here.
+#
+# ECO_STEP, each a session with one corner and one mode, as sign-off
+# times them:
+#   setup       routed.odb     -> eco_setup.odb  SS, func: faster flavours,
+#                                 5 ps in hand, on failing setup paths (repair_timing,
+#                                 move vt_swap); lists every cell on a
+#                                 path with less than 40 ps of setup slack
+#   hold_slow   eco_setup.odb  -> eco_hold_slow.odb   SS, func
+#   hold_fast   eco_hold_slow.odb -> eco_hold_fast.odb FF, func
+#   hold_shift  eco_hold_fast.odb -> eco.odb     FF, shift
+#                                 (SDC_FILE=constraints/shift.sdc)
+# The hold steps swap cells on failing hold paths to the next slower
+# flavour (SLVT to LVT to RVT), never a cell of the setup list.
 
 source flow/config.tcl
 source flow/common.tcl
-set_thread_count 8
+set_thread_count 4
 
-load_design routed.odb {fast}
+set eco_step [expr {[info exists ::env(ECO_STEP)] ? $::env(ECO_STEP) : "setup"}]
+set steps {
+    setup      {routed.odb        eco_setup.odb     slow func}
+    hold_slow  {eco_setup.odb     eco_hold_slow.odb slow func}
+    hold_fast  {eco_hold_slow.odb eco_hold_fast.odb fast func}
+    hold_shift {eco_hold_fast.odb eco.odb           fast shift}
+}
+if {![dict exists $steps $eco_step]} {
+    utl::error FLW 97 "ECO_STEP must be one of [dict keys $steps], not $eco_step."
+}
+lassign [dict get $steps $eco_step] input output corner mode
+if {![string match *$mode.sdc $sdc_file]} {
+    utl::error FLW 98 "ECO_STEP $eco_step times $mode mode, but SDC_FILE is $sdc_file."
+}
+set critical_file $reports/eco_setup_critical.txt
+set setup_margin 40.0
+
+# Parasitics of the routed database, then the SDC again so that port
+# budgets count from the register that sign-off picks, then the SPEF
+# again, since a load set after it is timed wrongly until it is read.
+load_design $input [list $corner]
 set_propagated_clock [all_clocks]
-read_spef $build_dir/routed.spef
+set spef $build_dir/routed.spef
+read_spef -corner $corner $spef
+read_sdc $sdc_file
+set_propagated_clock [all_clocks]
+read_spef -corner $corner $spef
 set block [ord::get_db_block]
-report_corner_slack routed {fast}
+report_corner_slack eco_${eco_step}_in [list $corner]
+report_tns
 
-# Cells already placed stay where they are.
-set locked {}
-foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED"} {
-        $inst setPlacementStatus LOCKED
-        lappend locked $inst
-    }
-}
-set before [dict create]
-foreach inst [$block getInsts] {
-    dict set before [$inst getName] 1
-}
-
+# A swap calls the global router's callbacks, which need its incremental
+# mode (without it, swapMaster stopped OpenROAD with signal 11).
 global_route -start_incremental
-repair_timing -hold -hold_margin 5 -max_buffer_percent 5
 
-# New cells keep a site free on each side. Abutting a placed flop, a hold
-# buffer left its scan enable pin without an access point (DRT-1231), and
-# clearing the flop's nets did not give it one back (runs/route.rst,
-# section 4).
-set new_cells {}
-foreach inst [$block getInsts] {
-    if {![dict exists $before [$inst getName]]} {
-        lappend new_cells [$inst getName]
+# Flavour twins: _ASAP7_75t_SL, _L and _R in order of speed.
+set flavours {SL L R}
+proc twin {master step} {
+    global flavours
+    if {![regexp {^(.*_ASAP7_75t_)(SL|L|R)$} $master -> stem tag]} {
+        return ""
     }
-}
-if {[llength $new_cells] > 0} {
-    set_placement_padding -instances [get_cells $new_cells] -left 1 -right 1
-}
-detailed_placement
-check_placement -verbose
-foreach inst $locked {
-    $inst setPlacementStatus PLACED
+    set index [expr {[lsearch -exact $flavours $tag] + $step}]
+    if {$index < 0 || $index >= [llength $flavours]} {
+        return ""
+    }
+    set name $stem[lindex $flavours $index]
+    if {[[ord::get_db] findMaster $name] eq "NULL"} {
+        return ""
+    }
+    return $name
 }
 
-# The nets of each new cell lose their old wires, which still reach the
-# pins that the buffer took over, and are routed again. So do the nets of
-# every cell beside a new one: in the first form of this stage a new
-# buffer took the last access point of a neighbour's pin on a net that
-# kept its wire, and detailed routing stopped on DRT-1231
-# (runs/route.rst, section 4).
-set added {}
-foreach inst [$block getInsts] {
-    if {![dict exists $before [$inst getName]]} {
-        lappend added $inst
+# Cells on the data part of a path: every instance whose output pin the
+# path passes, the launching register excepted.
+proc path_cells {path_end} {
+    set cells {}
+    set points [get_property $path_end points]
+    foreach point [lrange $points 1 end] {
+        set pin [get_property $point pin]
+        if {[get_property $pin direction] ne "output"} {
+            continue
+        }
+        set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+        if {[[$inst getMaster] isSequential] || [[$inst getMaster] isBlock]} {
+            continue
+        }
+        lappend cells [$inst getName]
     }
+    return $cells
 }
 
-# Cells by row and by 5 um column, for the neighbour search
-set bin [$block micronsToDbu 5]
-set bins [dict create]
-foreach inst [$block getInsts] {
-    set box [$inst getBBox]
-    for {set column [expr {[$box xMin] / $bin}]} {$column <= [$box xMax] / $bin} {incr column} {
-        dict lappend bins "[$box yMin] $column" $inst
-    }
-}
-set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
-set reach [$block micronsToDbu 1]
-
-set cleared [dict create]
-proc clear_net {net} {
-    global cleared
-    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
-        return
-    }
-    if {[dict exists $cleared [$net getName]]} {
-        return
-    }
-    dict set cleared [$net getName] 1
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-    }
-}
-proc clear_inst_nets {inst} {
-    foreach iterm [$inst getITerms] {
-        clear_net [$iterm getNet]
-    }
+proc swap_to {name master} {
+    set inst [[ord::get_db_block] findInst $name]
+    $inst swapMaster [[ord::get_db] findMaster $master]
 }
 
-set neighbours [dict create]
-foreach inst $added {
-    clear_inst_nets $inst
-    set box [$inst getBBox]
-    foreach dy [list [expr {-$row_height}] 0 $row_height] {
-        set y [expr {[$box yMin] + $dy}]
-        for {set column [expr {([$box xMin] - $reach) / $bin}]} {$column <= ([$box xMax] + $reach) / $bin} {incr column} {
-            if {![dict exists $bins "$y $column"]} {
-                continue
-            }
-            foreach other [dict get $bins "$y $column"] {
-                set other_box [$other getBBox]
-                if {[$other_box xMax] >= [$box xMin] - $reach && [$other_box xMin] <= [$box xMax] + $reach
-                    && ![dict exists $neighbours [$other getName]]} {
-                    dict set neighbours [$other getName] 1
-                    clear_inst_nets $other
+if {$eco_step eq "setup"} {
+
+    # ------------------------------------------------------------------
+    # Setup: faster flavours on failing paths
+    # ------------------------------------------------------------------
+
+    repair_timing -setup -setup_margin 5 -sequence vt_swap -match_cell_footprint -skip_buffer_removal -max_passes 20
+    set critical [dict create]
+    foreach path_end [find_timing_paths -path_delay max -slack_max $setup_margin \
+                          -group_path_count 100000 -endpoint_path_count 4] {
+        foreach cell [path_cells $path_end] {
+            dict set critical $cell 1
+        }
+    }
+    set file [open $critical_file w]
+    puts $file "# Cells on setup paths with under $setup_margin ps of slack at SS (flow/eco.tcl)"
+    foreach cell [lsort [dict keys $critical]] {
+        puts $file $cell
+    }
+    close $file
+    utl::info FLW 99 "[dict size $critical] cells on setup paths with under $setup_margin ps at SS."
+
+} else {
+
+    # ------------------------------------------------------------------
+    # Hold: slower flavours on failing paths
+    # ------------------------------------------------------------------
+
+    if {![file exists $critical_file]} {
+        utl::error FLW 100 "$critical_file is missing: run ECO_STEP=setup first."
+    }
+    set critical [dict create]
+    set file [open $critical_file]
+    foreach line [split [read $file] "\n"] {
+        if {$line ne "" && ![string match #* $line]} {
+            dict set critical $line 1
+        }
+    }
+    close $file
+
+    # Each round swaps every free cell of each failing path one flavour
+    # slower, then times again.
+    set swapped 0
+    for {set round 1} {$round <= 4} {incr round} {
+        set path_ends [find_timing_paths -path_delay min -slack_max 0.0 \
+                           -group_path_count 100000 -endpoint_path_count 1]
+        if {[llength $path_ends] == 0} {
+            break
+        }
+        set round_cells [dict create]
+        foreach path_end $path_ends {
+            foreach cell [path_cells $path_end] {
+                if {![dict exists $critical $cell]} {
+                    dict set round_cells $cell 1
                 }
             }
         }
-    }
-}
-utl::info FLW 91 "[llength $added] cells added, [dict size $neighbours] cells beside them, [dict size $cleared] nets to route again."
-global_route -end_incremental
-global_connect
-
-# Should a pin still lose its access, the nets of its cell lose their
-# wires too and routing runs again, at most three times.
-for {set attempt 1} {1} {incr attempt} {
-    set failed [catch {
-        detailed_route \
-            -output_drc $reports/eco_drc.rpt \
-            -droute_end_iter 64 \
-            -verbose 1
-    } message]
-    if {!$failed} {
-        break
-    }
-    if {$attempt >= 3 || ![regexp {DRT-1231} $message]} {
-        utl::error FLW 94 "Detailed routing after the repair stopped: $message"
-    }
-    set names [regexp -all -inline {[A-Za-z_][^ /]*/[A-Za-z0-9]+} $message]
-    utl::warn FLW 95 "Attempt $attempt stopped on DRT-1231 ($names); clearing their cells' nets."
-    foreach name $names {
-        set inst [$block findInst [lindex [split $name /] 0]]
-        if {$inst ne "NULL"} {
-            clear_inst_nets $inst
+        set count 0
+        foreach cell [dict keys $round_cells] {
+            set master [[[[ord::get_db_block] findInst $cell] getMaster] getName]
+            set slower [twin $master 1]
+            if {$slower ne ""} {
+                swap_to $cell $slower
+                incr count
+            }
+        }
+        utl::info FLW 101 "Round $round: [llength $path_ends] failing hold endpoints, $count cells one flavour slower."
+        incr swapped $count
+        if {$count == 0} {
+            break
         }
     }
-}
-check_antennas
-utl::info FLW 92 "Detailed routing after the repair left [detailed_route_num_drvs] violations."
-if {![design_is_routed]} {
-    utl::error FLW 93 "Some nets are not routed."
+    utl::info FLW 102 "$swapped hold swaps in $eco_step."
 }
 
-write_db $build_dir/eco.odb
+global_route -end_incremental
+report_corner_slack eco_${eco_step}_out [list $corner]
+report_tns
+write_db $build_dir/$output

@@ -7,7 +7,8 @@ source flow/config.tcl
 source flow/common.tcl
 set_thread_count $threads
 
-# FINAL_FROM names the database: routed, or eco after the hold repair.
+# FINAL_FROM names the database: eco (the default, after the flavour
+# swaps of flow/eco.tcl) or routed.
 set from [expr {[info exists ::env(FINAL_FROM)] ? $::env(FINAL_FROM) : "routed"}]
 if {$from ni {routed eco}} {
     utl::error FLW 94 "FINAL_FROM must be routed or eco, not $from."
