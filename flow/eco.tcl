@@ -57,6 +57,8 @@ read_spef -corner $corner $spef
 set block [ord::get_db_block]
 report_corner_slack eco_${eco_step}_in [list $corner]
 report_tns
+set check [expr {$eco_step eq "setup" ? "max" : "min"}]
+report_checks -path_delay $check -format end -group_path_count 12
 
 # A swap calls the global router's callbacks, which need its incremental
 # mode (without it, swapMaster stopped OpenROAD with signal 11).
@@ -182,4 +184,5 @@ if {$eco_step eq "setup"} {
 global_route -end_incremental
 report_corner_slack eco_${eco_step}_out [list $corner]
 report_tns
+report_checks -path_delay $check -format end -group_path_count 12
 write_db $build_dir/$output

@@ -9,7 +9,7 @@ set_thread_count $threads
 
 # FINAL_FROM names the database: eco (the default, after the flavour
 # swaps of flow/eco.tcl) or routed.
-set from [expr {[info exists ::env(FINAL_FROM)] ? $::env(FINAL_FROM) : "routed"}]
+set from [expr {[info exists ::env(FINAL_FROM)] ? $::env(FINAL_FROM) : "eco"}]
 if {$from ni {routed eco}} {
     utl::error FLW 94 "FINAL_FROM must be routed or eco, not $from."
 }
