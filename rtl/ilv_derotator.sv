@@ -50,7 +50,7 @@ module ilv_derotator (
 
     always_ff @(posedge capture_clock) begin
         for (int bank = 0; bank < 6; bank++) begin
-            captured_data[bank] <= set_data[read_set[bank]][bank];
+            captured_data[bank] <= read_set[bank] ? set_data[1][bank] : set_data[0][bank];
         end
         captured_step <= read_step;
         captured_phase <= read_phase;
