@@ -474,7 +474,9 @@ if {$cts_step eq "tree"} {
                 $copy setPlacementStatus PLACED
                 incr part
             }
-            incr splits
+            if {$part > 1} {
+                incr splits
+            }
         }
         utl::info FLW 77 "$splits leaves split, $copies leaf buffer copies."
     }
@@ -482,6 +484,78 @@ if {$cts_step eq "tree"} {
     split_leaves $block 30 40.0
     global_connect
     detailed_placement
+
+    # ----------------------------------------------------------------------
+    # Lowest trunk level regrouped by distance
+    # ----------------------------------------------------------------------
+
+    # The builder's lowest trunk level can hang a leaf far from its driver.
+    # In the first tree of run main5, clknet_3_4_0_clock_root_regs, driven
+    # from (110.7, 74.2) um, reached leaves down to x 8.7 um, beside the
+    # drivers of clknet_3_0_0 (21.0, 74.8) and clknet_3_1_0 (31.8, 64.3);
+    # its output read 294 ps at SS and its far leaves 416 to 421 ps
+    # against a core target of 350 that the trim can only reach from
+    # below. A repeater in front of each far group (tried in that run)
+    # left them at 419 to 427 ps. The nets of a tree's lowest level
+    # (clknet_L_I_0_TREE with the largest L) stand at one depth, so each
+    # of their loads is moved to the nearest of their drivers, nearest
+    # pairs first, with at most a quarter above the mean count of loads
+    # on each driver.
+    proc regroup_lowest_level {block} {
+        set levels [dict create]
+        foreach net [$block getNets] {
+            if {[regexp {^clknet_(\d+)_\d+_0_(.+)$} [$net getName] -> level tree]} {
+                dict lappend levels $tree [list $level $net]
+            }
+        }
+        set moved 0
+        dict for {tree entries} $levels {
+            set lowest [tcl::mathfunc::max {*}[lmap entry $entries {lindex $entry 0}]]
+            set nets [lmap entry [lsearch -all -inline -index 0 $entries $lowest] {lindex $entry 1}]
+            if {[llength $nets] < 2} {
+                continue
+            }
+            set drivers {}
+            set loads {}
+            foreach net $nets {
+                lassign [[$net getFirstOutput] getAvgXY] found x y
+                lappend drivers [list $net $x $y]
+                foreach iterm [net_loads $net] {
+                    lappend loads $iterm
+                }
+            }
+            set capacity [expr {int(ceil(1.25 * [llength $loads] / [llength $nets]))}]
+            set pairs {}
+            foreach iterm $loads {
+                lassign [$iterm getAvgXY] found x y
+                foreach driver $drivers {
+                    lassign $driver net dx dy
+                    lappend pairs [list [expr {abs($x - $dx) + abs($y - $dy)}] $iterm $net]
+                }
+            }
+            set placed [dict create]
+            set count [dict create]
+            foreach pair [lsort -integer -index 0 $pairs] {
+                lassign $pair distance iterm net
+                if {[dict exists $placed $iterm]} {
+                    continue
+                }
+                if {[dict exists $count $net] && [dict get $count $net] >= $capacity} {
+                    continue
+                }
+                dict set placed $iterm 1
+                dict incr count $net
+                if {[$iterm getNet] ne $net} {
+                    $iterm disconnect
+                    $iterm connect $net
+                    incr moved
+                }
+            }
+        }
+        utl::info FLW 96 "$moved loads of the lowest trunk levels moved to a nearer driver."
+    }
+
+    regroup_lowest_level $block
 
     set_propagated_clock [all_clocks]
     estimate_parasitics -placement
@@ -605,17 +679,17 @@ foreach bterm [$block getBTerms] {
     }
 }
 
-# Every output port that meets logic gets a buffer next to its pin as
-# well: in run main4 the chain ends scan_out[28] and scan_out[29] were
-# driven by their flops directly (sign-off's port_buffers).
+# Every output port whose net also meets logic gets a buffer of its own
+# next to its pin: in run main4 the chain ends scan_out[28] and
+# scan_out[29] shared their flops' output nets with logic (sign-off's
+# port buffers). A port that its driver alone feeds keeps it.
 foreach bterm [$block getBTerms] {
     if {[$bterm getIoType] ne "OUTPUT" || [$bterm getNet] eq "NULL"} {
         continue
     }
     set net [$bterm getNet]
     set driver [$net getFirstOutput]
-    if {$driver eq "NULL" || ([string match BUF* [[[$driver getInst] getMaster] getName]]
-                              && [llength [$net getITerms]] == 1)} {
+    if {$driver eq "NULL" || [llength [$net getITerms]] == 1} {
         continue
     }
     # The new buffer drives the port alone; the logic stays on the net.

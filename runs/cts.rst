@@ -372,3 +372,69 @@ began. repair_design buffered 1,231 nets (1,229 of them over 60 um) with
 on 4,363 endpoints (11,125 in run main3). After repair: setup +6.0 ps
 and hold +4.6 ps at SS, hold -0.2 ps at FF; utilization 58%. The tree
 took 414 s and repair 577 s at 4 threads.
+
+10. Run main5
+=============
+
+Run main5 starts from a new synthesis (one ``read_set`` copy per bank,
+75,900 cells) and a new placement with ``clk_core`` and ``scan_clk`` on
+the south edge at x 83.0 and 84.9 um (flow/pins.tcl), under the centroid
+of the 7,143 clk_core sinks of run main4's placement, in place of the
+south-east corner. Placement took 1,246 s and read +57.8 ps of setup with
+ideal clocks. The tree stage is that of commit 2795fc0: port registers
+are kept out of the hand-off group (552 port registers, 2 of them had
+been in it; 1,084 hand-off registers), leaves are split by recursive
+bisection at gaps (452 leaves, 346 copies), and output ports get a
+buffer (241 ports: the condition of that commit also buffered ports that
+their flop alone drives, which the later commit narrows to ports whose
+net meets logic, as sign-off asks).
+
+The trim took 1,950 buffers. Leaf means at SS on the placement estimate
+(FLW-0063 of the tree log):
+
+=================  ======  ======  ======  =======
+Target             Leaves  Mean    Lowest  Highest
+=================  ======  ======  ======  =======
+clk_core 350       212     364.1   337.3   421.4
+clk_core 385       70      384.2   371.8   395.2
+clk_half 410       60      407.5   396.1   420.6
+clk_quarter 420    578     419.3   406.7   430.8
+=================  ======  ======  ======  =======
+
+Repair (4,081 hold endpoints) ended at -83.8 ps of setup and -4.9 ps of
+hold at SS, -5.0 ps of hold at FF, utilization 59%. The tree took 613 s
+and repair 623 s at 4 threads.
+
+The late core leaves were traced to their drivers (a script on
+cts_tree.odb, not committed). All eight latest hang on
+``clknet_3_4_0_clock_root_regs``, a BUFx16f at (110.7, 74.2) um that
+drove 31 leaf buffers over 112 x 70 um, down to x 8.7 um: its output read
+294 ps, its far leaves 416 to 421 ps. The drivers of
+``clknet_3_0_0`` (21.0, 74.8) and ``clknet_3_1_0`` (31.8, 64.3), at the
+same depth, stand beside those leaves. Three tree-stage trials on the
+same placement, each in a build folder of its own, judged by FLW-0063:
+
+===========================================  ===============  ===============
+Trial                                        clk_core 350     clk_quarter 420
+                                             mean (range)     mean (range)
+===========================================  ===============  ===============
+main5 tree as run                            364.1            419.3
+                                             (337.3-421.4)    (406.7-430.8)
+builder -distance_between_buffers 80         361.9            416.9
+                                             (336.6-411.1)    (406.1-432.2)
+builder -distance_between_buffers 50         358.9            422.1
+                                             (336.1-421.7)    (406.0-432.2)
+repeater per far group of a trunk net        365.2            418.4
+(114 repeaters on 105 nets)                  (337.2-427.0)    (406.8-430.5)
+lowest trunk level regrouped by distance     362.2            419.1
+(783 loads moved)                            (338.0-390.4)    (406.2-430.9)
+===========================================  ===============  ===============
+
+The repeaters kept the long wires ahead of them (the far repeater inputs
+read 397 to 402 ps) and were dropped. Regrouping moves each load of a
+tree's lowest trunk level to the nearest driver of that level, with at
+most a quarter over the mean load count per driver
+(``regroup_lowest_level`` in flow/cts.tcl): the latest core leaf came 31
+ps earlier and the core range fell from 84 to 52 ps. It is committed for
+the next run; run main5 was routed with the tree as run, since the route
+stages had already started from it.

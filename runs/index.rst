@@ -14,6 +14,9 @@ placement.rst, cts.rst and route.rst. Area is the die area. Run main3
 also holds the first detailed route and the full sign-off, whose figures
 are in route.rst and the README. Run main4 is the second full pass: its
 rows come from the route stages' own sessions, each with one corner.
+Run main5 starts from a new synthesis and placement (clock pins under
+the core sinks, one read-set copy per bank); its rows come from the SS
+sessions of the trim and of the detail step, before detailed routing.
 
 =======  ===========  =====================  ==========  ===========  ==========  ========  =====  ============
 Run      Commit       Stage reached          WNS (ps)    TNS (ps)     Hold (ps)   Overflow  DRC    Area (um2)
@@ -31,6 +34,8 @@ main3    47ac90b      sign-off, routed       -24.9       -35.9        -40.9 (FF)
 main4    a3a977d      global route, trim     -2.3        -2.25        -45.3       0         none   38,434
 main4    a3a977d      global route, hold     -32.4       -78.6        +4.8 (FF)   0         none   38,434
 main4    a3a977d      sign-off, routed       -44.5       -822         -16.5 (FF)  0         0      38,434
+main5    2795fc0      global route, trim     -25.2       -387         -54.1       0         none   38,405
+main5    2795fc0      global route, hold     -58.3       -670         +5.2        0         none   38,405
 =======  ===========  =====================  ==========  ===========  ==========  ========  =====  ============
 
 Runs e64, e32 and e32_nt were made while the flow scripts were being

@@ -564,3 +564,57 @@ shift on the routed netlist flushed 32 of 32 chains (15,095 flops,
 lengths 419 to 477) and its capture changed 2,908 flops with none
 unknown (518 s).
 
+
+12. Run main5, global routing
+=============================
+
+Run main5 (flow of commit 2795fc0; tree in runs/cts.rst, section 10)
+changes the route steps as follows: each session estimates parasitics
+and then reads the SDC again (``estimate_with_sdc`` in flow/common.tcl),
+so that each port budget counts from the register that sign-off picks;
+``repair_design`` (a fifth of the limits in hand, 60 um) follows every
+timing repair; setup repair after the trim keeps 10 ps in hand and
+removes no buffer; hold is repaired in three sessions, ``hold`` with SS
+and FF loaded and a setup margin of 10 ps, ``hold_fast`` with FF alone,
+and ``hold_shift`` with FF alone in shift mode.
+
+Global routing left no overflow with 878,292 um of wire. Setup at SS read
+-108.3 ps and hold -62.4 ps; repair_design buffered 1,095 nets (1,250
+buffers) and setup repair left -46.8 ps (main4: -63.6 ps). The split
+step copied 12 trunk buffers (13 copies) and the trim added 668 buffers.
+Leaf means at SS on the global routes (FLW-0063):
+
+=================  ======  =============  ======  ======  =======
+Target             Leaves  Before trim    After trim
+                           mean (range)   Mean    Lowest  Highest
+=================  ======  =============  ======  ======  =======
+clk_core 350       212     328.0          358.7   340.3   374.3
+                           (313.9-355.6)
+clk_core 385       70      358.4          394.7   381.8   421.9
+                           (314.5-421.8)
+clk_half 410       60      383.1          415.3   397.9   434.4
+                           (362.6-413.3)
+clk_quarter 420    578     427.2          433.4   418.3   458.1
+                           (401.2-455.8)
+=================  ======  =============  ======  ======  =======
+
+With the clock pins under the core sinks, the core leaves of the 350 ps
+group span 34 ps after the trim (main4: 102 ps, 340.6 to 442.7). The
+spread left in the core domain is the hand-off group's latest leaf
+(421.9 ps) and, across domains, the quarter tree's schedule-table
+leaves (458.1 ps), which no trim can bring earlier.
+
+After the trim, setup read -25.2 ps at SS (setup repair resized 66
+cells; the slew repair after it cut 453 nets over 60 um with 508
+buffers). The two-corner ``hold`` session read -76.9 ps of setup at SS
+before any change, 51.7 ps worse than the SS session on the same
+database: with two corners loaded the divided clocks take part of their
+latency from the other corner, so its setup margin did not guard the
+paths that SS alone times. It repaired 874 hold endpoints with 981
+buffers (hold +5.2 ps at SS, +4.4 ps at FF); ``hold_fast`` found 6
+endpoints (7 buffers) and ``hold_shift`` 1 (1 buffer). The ``detail``
+session, with SS alone, then read -58.3 ps of setup and +5.2 ps of hold:
+the hold buffers cost 33 ps of SS setup again, against 30 ps in run
+main4. Hold repair that sees SS setup needs the SS slack of each path
+carried into the FF session (or a setup check at SS after it), which
+this run does not have.
