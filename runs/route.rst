@@ -618,3 +618,54 @@ the hold buffers cost 33 ps of SS setup again, against 30 ps in run
 main4. Hold repair that sees SS setup needs the SS slack of each path
 carried into the FF session (or a setup check at SS after it), which
 this run does not have.
+
+13. Run main5, detailed routing, and the flavour-swap ECO
+=========================================================
+
+Detailed routing of run main5 started from grt_hold_shift.odb at 8
+threads. It converged more slowly than run main4's: its violation counts
+after the first passes were 58,790, 16,263, 13,116, 2,958, 2,044, 1,533,
+1,275, 1,139, 847, 565, 405, 214, 205, 190 and 110 (run main4: 43,812,
+9,048, 7,834, 552, 138, 54, 1, 1, 0). The first two passes took 36 and
+39 minutes and the later ones 6 to 7 minutes each; the markers were
+mostly end-of-line keep-out, shorts and spacing on M2 to M4. The run
+gained 241 output port buffers and 989 hold buffers over run main4 at
+about the same wire length; whether either crowds the spots that the
+router kept reworking was not checked.
+
+The ECO stage (flow/eco.tcl) was written and tried on run main4's final
+database and its extraction, in a build folder of its own, while this
+routing ran. Each step is a session with one corner and one mode.
+
+=============  ====================================================
+Step           Result on run main4's final database
+=============  ====================================================
+setup (SS)     setup -44.5 ps, total -822 ps, 58 endpoints before,
+               as sign-off read them; +0.1 ps and no failing endpoint
+               after 19 swaps to SLVT (mostly OR2 and OR3 cells of
+               ``u_amp_permuter``); 856 cells on paths with under 40
+               ps of slack listed for the hold steps. This try ran
+               without the 5 ps setup margin that the committed
+               script keeps
+hold_slow      3 endpoints at SS (worst -13.3 ps, ``rsp_ready`` to
+(SS)           ``u_response.release_pointer[0]``); no swap: the cells
+               of those paths are RVT already, or on the setup list
+hold_fast      28 endpoints at FF (worst -16.5 ps, as sign-off read);
+(FF)           18 swaps left 21, the worst unchanged
+hold_shift     21 endpoints at FF in shift mode, worst -18.0 ps, where
+(FF, shift)    sign-off read -7.7 ps on 27; 3 swaps left 19. The
+               difference from sign-off's shift figure was not traced
+=============  ====================================================
+
+Flavour swaps close setup without moving a cell or a wire, but they
+cannot close hold on paths of RVT cells: those need delay, and the
+buffer-based ECO still has its DRT-1231 stop. The ECO stage is in the
+default path of ``make signoff`` (``FINAL_FROM`` defaults to eco).
+
+CI: ``.ci/run`` on a fresh clone of commit c5d9dcf, with an empty HOME,
+ran 43 minutes at low priority beside this routing and failed the
+four-state run and its cut-reset case: Icarus rejected the RTL of commit
+2795fc0 (``set_data[read_set[bank]][bank]``, a variable index in a
+constant expression). Commit 8012623 writes the select as a two-way
+choice; the four-state run and its cut-reset case then passed, and
+sign-off's bench, equivalence and RTL checks passed on the new RTL.

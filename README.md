@@ -26,9 +26,22 @@ SIGNOFF OPEN: 25 checks pass, antenna is not applicable (the kit has no
 antenna rules), and slack, clocks and electrical are open; their misses
 stand in signoff/pending with their figures, as do the clock report's.
 
-The RTL is frozen at commit 8151d4d (specification, section 13). A later
-RTL change needs a reason from a report, a review finding or a failing
-test.
+The RTL was frozen at commit 8151d4d (specification, section 13); a
+change needs a reason from a report, a review finding or a failing test.
+Two changes followed: commit 2795fc0 gives the frame buffer one
+`read_set` register per bank, since the single register steering the
+384-bit set select missed setup at SS by 44.5 ps on 32 endpoints in run
+main4; commit 8012623 writes that select as a two-way choice per bank,
+since Icarus (the four-state run) rejected the variable index. Bench,
+coverage, mutants, gate simulation, equivalence and the RTL checks pass
+on the new RTL (`signoff run --only` with its own folder; runs/route.rst,
+section 13).
+
+Run main5, the third pass, acts on the misses of run main4 and has not
+reached sign-off: it was placed, clocked and globally routed with the
+flow of commit 2795fc0, and its detailed routing had not converged when
+this landing was made (runs/route.rst, sections 12 and 13). The
+figures of the table below are therefore still those of run main4.
 
 The next table gives the targets against the measured figures. Unless
 another run is named, a figure comes from the sign-off of run main4, the
@@ -77,26 +90,48 @@ and route sessions with one corner each (runs/route.rst, sections 8 and
 misses at SS from 242 pins to 43, and port buffer misses from 16 ports to
 2; setup at SS and port skew got worse.
 
-Open, each listed in signoff/pending: setup at SS (58 endpoints, among
-them input-port paths whose budget counts from a hand-off register that
-the flow's sessions pick before the parasitics are estimated), hold at
-SS, TT and FF, port skew at SS, clock slew on 14 pins, slew on 43 pins
-at SS (repair buffers of the schedule table and one `u_row_queue` net
-with 53 loads, which no step after the trim repairs), two scan outputs without a buffer, and the core tree's skew and
-one cross-ratio group from the late core leaves. The hold ECO on the
-routed database (flow/eco.tcl) stops in detailed routing on DRT-1231 at
-a pin that no new cell stands beside, so it is not in the flow's default
-path (runs/route.rst, section 4). The next run is planned to estimate
-parasitics before each session reads the SDC, so that each port budget
-counts from the register that sign-off picks; to run repair_design after
-every timing repair, with no buffer removal after the trim; and to look
-again at the late core leaves. None of this has run yet. The cell count
-is about 58% above the plan's estimate at the smallest table size (runs/synthesis.rst gives the
-breakdown). The locked limits have no budget for `enc_ready` as an
-output or `rsp_ready` as an input, so those two budgets are entered in
-the sign-off configuration and the func SDC (interface specification,
-section 1). lucknow-ilv is one level, so flat timing across a hierarchy
-does not apply (specification, section 10).
+Open, each listed in signoff/pending with the figures of run main4:
+setup at SS (58 endpoints), hold at SS, TT and FF and in shift mode, port
+skew at SS, clock slew on 14 pins, slew on 43 pins at SS, two scan
+outputs without a buffer, and the core tree's skew and one cross-ratio
+group.
+
+What run main5 changes against each of them, and what it showed before
+detailed routing (runs/cts.rst, section 10; runs/route.rst, section 12):
+
+- Clock entry: `clk_core` and `scan_clk` stand on the south edge under
+  the centroid of the core sinks. On the global routes after the trim the
+  350 ps core group spans 34 ps (340.3 to 374.3 ps at SS; run main4: 102
+  ps). The core domain as a whole still spans 82 ps, to the hand-off
+  group's latest leaf (421.9 ps), and the quarter tree's latest
+  schedule-table leaf reads 458.1 ps. A regrouping of each tree's lowest
+  trunk level by distance, committed after the run for the next one, took
+  the latest core leaf from 421.4 to 390.4 ps on the placement estimate.
+- Setup: one read-set copy per bank; every session estimates parasitics
+  and reads the SDC again; setup repair after the trim keeps 10 ps in
+  hand. Setup read -25.2 ps at SS after the trim, and the hold buffers
+  then cost 33 ps of it again (-58.3 ps ahead of detailed routing): the
+  two-corner hold session read setup 51.7 ps worse than SS alone does, so
+  its setup margin did not guard those paths. That cause is open.
+- Hold: repaired with SS and FF, then FF alone, then FF in shift mode
+  (+5.2 ps at SS and +4.4 ps at FF on the global routes).
+- Electrical: `repair_design` after every timing repair; a buffer at each
+  output port whose net meets logic.
+- ECO: flow/eco.tcl now swaps threshold flavours on the routed database
+  (no cell moves, no wire changes) and is in the default path of
+  `make signoff`. On run main4's final database with its extraction, its
+  setup step took SS setup from -44.5 ps (as sign-off read it) to +0.1 ps
+  with 19 swaps; its hold steps left most hold misses, whose cells are
+  RVT already (runs/route.rst, section 13). The buffer-based hold ECO and
+  the cause of its DRT-1231 stop are not pursued further.
+
+The cell count is about 58% above the plan's estimate at the smallest
+table size (runs/synthesis.rst gives the breakdown). The budgets of
+`enc_ready` as an output and `rsp_ready` as an input now stand in the
+locked limits, with a goal on the die area of at most 38,435 um2; run
+main5's outline is 214.542 x 179.010 um (38,405 um2, floorplan log).
+lucknow-ilv is one level, so flat timing across a hierarchy does not
+apply (specification, section 10).
 
 ## Use
 
@@ -111,8 +146,8 @@ OpenROAD, OpenSTA, Verilator, Icarus Verilog, KLayout, Python 3 and the
 | `make place` | floorplan, power grid, scan, placement |
 | `make report` | timing at SS in func mode and the placed layout picture |
 | `make cts`, `make clock-report` | clock trees with repair, and the clock report at SS and FF on the placement estimate |
-| `make route` | global routing with slew and setup repair and the clock trim at SS, hold repair at FF, then detailed routing |
-| `make eco` | hold repair at FF alone on the routed database, with the nets of the new cells and their neighbours routed again (`make final FINAL_FROM=eco` starts from it) |
+| `make route` | global routing with slew and setup repair and the clock trim at SS, hold repair with SS and FF, then FF alone in func and in shift mode, then detailed routing |
+| `make eco` | threshold-flavour swaps on the routed database: faster cells on failing setup paths at SS, slower cells on failing hold paths at SS, FF and FF in shift mode; no cell moves and no wire changes (`make final` starts from it; `FINAL_FROM=routed` skips it) |
 | `make final` | filler cells, final database, DEF, netlist and GDS |
 | `make clock-report-final`, `make clock-report-bad` | clock report on the extracted routed database; a copy with one SRAM clock late must fail it |
 | `make signoff` | everything above from a clean checkout, extraction, the routed layout picture, the full `signoff run`, and the project's own scripts at sign-off (clock report on the extracted database, SLVT share and utilization with its failing case, four-state run, scan shift on the routed database) |
