@@ -112,7 +112,23 @@ if {$eco_step eq "setup"} {
     # Setup: faster flavours on failing paths
     # ------------------------------------------------------------------
 
-    repair_timing -setup -setup_margin 5 -sequence vt_swap -match_cell_footprint -skip_buffer_removal -max_passes 20
+    # Widths are recorded first: the last-gasp sizing of repair_timing
+    # upsized 3 cells in place in run main5 (-match_cell_footprint does not
+    # hold the width with this Liberty), and the final placement check
+    # then found them overlapping their neighbours. It is skipped, and any
+    # change of width stops the stage.
+    set widths [dict create]
+    foreach inst [$block getInsts] {
+        dict set widths [$inst getName] [[$inst getMaster] getWidth]
+    }
+    repair_timing -setup -setup_margin 5 -sequence vt_swap -match_cell_footprint -skip_buffer_removal \
+        -skip_last_gasp -max_passes 20
+    foreach inst [$block getInsts] {
+        if {[dict exists $widths [$inst getName]]
+            && [dict get $widths [$inst getName]] != [[$inst getMaster] getWidth]} {
+            utl::error FLW 103 "[$inst getName] changed width in the setup swaps ([[$inst getMaster] getName])."
+        }
+    }
     set critical [dict create]
     foreach path_end [find_timing_paths -path_delay max -slack_max $setup_margin \
                           -group_path_count 100000 -endpoint_path_count 4] {
