@@ -16,7 +16,9 @@ are in route.rst and the README. Run main4 is the second full pass: its
 rows come from the route stages' own sessions, each with one corner.
 Run main5 starts from a new synthesis and placement (clock pins under
 the core sinks, one read-set copy per bank); its rows come from the SS
-sessions of the trim and of the detail step, before detailed routing.
+sessions of the trim and of the detail step, before detailed routing,
+and from the ECO sessions on the extraction of the routed database
+(flow/eco.tcl of commit 1ffea96).
 
 =======  ===========  =====================  ==========  ===========  ==========  ========  =====  ============
 Run      Commit       Stage reached          WNS (ps)    TNS (ps)     Hold (ps)   Overflow  DRC    Area (um2)
@@ -36,6 +38,8 @@ main4    a3a977d      global route, hold     -32.4       -78.6        +4.8 (FF) 
 main4    a3a977d      sign-off, routed       -44.5       -822         -16.5 (FF)  0         0      38,434
 main5    2795fc0      global route, trim     -25.2       -387         -54.1       0         none   38,405
 main5    2795fc0      global route, hold     -58.3       -670         +5.2        0         none   38,405
+main5    2795fc0      detailed route         -118.8      -3,388       +4.7        0         0      38,405
+main5    1ffea96      ECO, flavour swaps     +5.8        0            -4.3 (FF)   0         0      38,405
 =======  ===========  =====================  ==========  ===========  ==========  ========  =====  ============
 
 Runs e64, e32 and e32_nt were made while the flow scripts were being

@@ -623,12 +623,13 @@ this run does not have.
 =========================================================
 
 Detailed routing of run main5 started from grt_hold_shift.odb at 8
-threads. It converged more slowly than run main4's: its violation counts
-after the first passes were 58,790, 16,263, 13,116, 2,958, 2,044, 1,533,
-1,275, 1,139, 847, 565, 405, 214, 205, 190 and 110 (run main4: 43,812,
-9,048, 7,834, 552, 138, 54, 1, 1, 0). The first two passes took 36 and
-39 minutes and the later ones 6 to 7 minutes each; the markers were
-mostly end-of-line keep-out, shorts and spacing on M2 to M4. The run
+threads. It converged more slowly than run main4's, but to zero: 30
+passes, with 58,790, 16,263, 13,116, 2,958, 2,044, 1,533, 1,275, 1,139,
+847, 565, 405, 214, 205, 190, 110, 101, 67, 67, 24, 23, 23, 13 (six
+passes), 5, 5 and 0 violations (run main4: 9 passes, 43,812 to 0). It
+took 15,492 s (4 h 18 min, run main4: 2 h 12 min), with 750,707 um of
+wire and 1,126,342 vias; the markers were mostly end-of-line keep-out,
+shorts and spacing on M2 to M4. The run
 gained 241 output port buffers and 989 hold buffers over run main4 at
 about the same wire length; whether either crowds the spots that the
 router kept reworking was not checked.
@@ -669,3 +670,55 @@ four-state run and its cut-reset case: Icarus rejected the RTL of commit
 constant expression). Commit 8012623 writes the select as a two-way
 choice; the four-state run and its cut-reset case then passed, and
 sign-off's bench, equivalence and RTL checks passed on the new RTL.
+
+The ECO stage then ran on run main5's routed database (``make eco
+final extract picture ONLY=1``, flow of commit 1ffea96). A first
+setup step, without ``-skip_last_gasp``, upsized 3 cells in place
+(``-match_cell_footprint`` does not hold the width with this Liberty), and
+the final stage's placement check stopped on two overlaps; the committed
+step skips the last-gasp sizing and stops on any change of width. Its
+results, each step a session with one corner, on the flow's extraction
+of routed.odb:
+
+=============  ====================================================
+Step           Result on run main5's routed database
+=============  ====================================================
+setup (SS)     setup -118.8 ps, total -3,388 ps before (worst
+               ``u_splitter.group_masks[89]_reg``, 12 of the 14
+               worst endpoints in ``u_splitter.group_masks``, and the
+               two set write gates' enables at -55.7 and -31.8 ps);
+               +5.8 ps and no failing endpoint after 77 swaps to a
+               faster flavour; 834 cells listed for the hold steps
+hold_slow      hold +4.7 ps at SS: nothing to do
+hold_fast      hold -4.3 ps at FF on 18 endpoints; 33 swaps left 5,
+               worst unchanged
+hold_shift     -4.3 ps at FF in shift mode on 5 endpoints; no swap
+               possible
+=============  ====================================================
+
+Setup at SS went from -58.3 ps on the global routes to -118.8 ps after
+detailed routing (run main4: -32.4 to -44.5 ps), on ``u_splitter``
+paths that the global-route sessions did not show among their worst;
+where the router lengthened them was not traced.
+
+``signoff run --only slack,electrical --out build/signoff_main5 -j 8``
+then ran on the final database (12 minutes; the full sign-off did not
+run on main5 in this landing):
+
+::
+
+    OPEN  electrical   9 of 13 items passed, 713 s
+    OPEN  slack        30 of 36 items passed, 716 s
+    figures: period_ns=0.8889 setup_slack_ns=0.007058 hold_slack_ns=-0.020965
+
+Setup is met in every mode and corner. Hold misses one endpoint at SS
+(-21.0 ps) and TT (-14.7 ps), ``u_splitter.source_direct[2]_reg`` to
+``u_splitter.mask[16]_reg/SI``, and 14 at FF (-11.8 ps, total -30.9 ps),
+in func and shift alike; the ECO's own SS session read +4.7 ps of hold
+on the flow's extraction, and that difference was not traced. The one
+electrical miss is the slew at ``u_clocking.u_half_gate.kit.u_cell/SE``
+(329.6 ps at SS, 321.0 ps at TT, against 320). ``make clock-report-final``
+on the extracted database: at SS, insertion met (core 358.3, half 409.9,
+quarter 429.4 ps), core skew 89.1 ps missed (run main4: 102.0),
+core to quarter 89.9 and quarter to core 82.2 ps missed; at FF every
+figure met (core skew 44.4 ps; run main4: 94.4).

@@ -11,7 +11,7 @@ the project's own Yosys and OpenROAD Tcl driven by make.
 
 ![Routed design](doc/routed.png)
 
-Routed design of run main4: the twelve banks in four columns with the
+Routed design of run main5: the twelve banks in four columns with the
 keep-out gap in the middle, the ingress and data path to the west, the
 read side to the east, and the table and configuration unit in the south
 strip (`make picture`).
@@ -37,11 +37,22 @@ coverage, mutants, gate simulation, equivalence and the RTL checks pass
 on the new RTL (`signoff run --only` with its own folder; runs/route.rst,
 section 13).
 
-Run main5, the third pass, acts on the misses of run main4 and has not
-reached sign-off: it was placed, clocked and globally routed with the
-flow of commit 2795fc0, and its detailed routing had not converged when
-this landing was made (runs/route.rst, sections 12 and 13). The
-figures of the table below are therefore still those of run main4.
+Run main5, the third pass, acts on the misses of run main4: it was
+placed, clocked and routed (0 violations after 30 passes, 750,707 um)
+with the flow of commit 2795fc0, then swapped to faster and slower
+threshold flavours by the ECO stage of commit 1ffea96, filled and
+extracted (runs/route.rst, sections 12 and 13). On it, `signoff run
+--only slack,electrical` (its own folder; the full sign-off has not run
+on main5) gave setup met in every mode and corner (+7.1 ps), hold -21.0
+ps at SS and -14.7 ps at TT on one endpoint and -11.8 ps at FF on 14
+(total -30.9 ps), in func and shift alike, and one slew miss (329.6 ps
+at SS on the scan enable of the half-rate clock gate); every other
+electrical item passed, port buffers included. The clock report on the
+extracted database met every figure at FF (core skew 44.4 ps) and
+missed at SS the core skew (89.1 ps) and the core-quarter groups (89.9
+and 82.2 ps); insertion met (core 358.3, half 409.9, quarter 429.4 ps).
+The table below keeps the full sign-off of run main4 until a full
+sign-off of main5 has run.
 
 The next table gives the targets against the measured figures. Unless
 another run is named, a figure comes from the sign-off of run main4, the
@@ -90,11 +101,10 @@ and route sessions with one corner each (runs/route.rst, sections 8 and
 misses at SS from 242 pins to 43, and port buffer misses from 16 ports to
 2; setup at SS and port skew got worse.
 
-Open, each listed in signoff/pending with the figures of run main4:
-setup at SS (58 endpoints), hold at SS, TT and FF and in shift mode, port
-skew at SS, clock slew on 14 pins, slew on 43 pins at SS, two scan
-outputs without a buffer, and the core tree's skew and one cross-ratio
-group.
+Open, each listed in signoff/pending: hold (run main5: 1 endpoint at SS
+and TT, 14 at FF), one slew miss (run main5), port skew and clock slew
+(run main4's figures, not yet judged on main5), and the clock report's
+core skew and core-quarter groups at SS (run main5).
 
 What run main5 changes against each of them, and what it showed before
 detailed routing (runs/cts.rst, section 10; runs/route.rst, section 12):
