@@ -18,8 +18,9 @@
 #                                 path with less than 40 ps of setup slack
 #   hold_slow   eco_setup.odb  -> eco_hold_slow.odb   SS, func
 #   hold_fast   eco_hold_slow.odb -> eco_hold_fast.odb FF, func
-#   hold_shift  eco_hold_fast.odb -> eco.odb     FF, shift
-#                                 (SDC_FILE=constraints/shift.sdc)
+#   hold_shift  eco_hold_fast.odb -> eco_hold_shift.odb FF, shift
+#   hold_shift_slow eco_hold_shift.odb -> eco.odb  SS, shift
+#                                 (both SDC_FILE=constraints/shift.sdc)
 # The hold steps swap cells on failing hold paths to the next slower
 # flavour (SLVT to LVT to RVT), never a cell of the setup list.
 
@@ -32,7 +33,8 @@ set steps {
     setup      {routed.odb        eco_setup.odb     slow func}
     hold_slow  {eco_setup.odb     eco_hold_slow.odb slow func}
     hold_fast  {eco_hold_slow.odb eco_hold_fast.odb fast func}
-    hold_shift {eco_hold_fast.odb eco.odb           fast shift}
+    hold_shift {eco_hold_fast.odb eco_hold_shift.odb fast shift}
+    hold_shift_slow {eco_hold_shift.odb eco.odb     slow shift}
 }
 if {![dict exists $steps $eco_step]} {
     utl::error FLW 97 "ECO_STEP must be one of [dict keys $steps], not $eco_step."

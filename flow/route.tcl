@@ -16,30 +16,65 @@ source flow/clock_trim.tcl
 # ROUTE_STEP=hold reads grt.odb and writes grt_hold.odb, with the slow
 # and the fast corner: hold repair that sees setup at SS. ROUTE_STEP=
 # hold_fast reads that and writes grt_hold_fast.odb, with the fast corner
-# alone, and ROUTE_STEP=hold_shift (SDC_FILE=constraints/shift.sdc) writes
-# grt_hold_shift.odb: hold repair in shift mode at FF. ROUTE_STEP=detail
-# reads grt_hold_shift.odb and writes routed.odb. Each is a session of its
+# alone; ROUTE_STEP=hold_shift and hold_shift_slow (SDC_FILE=
+# constraints/shift.sdc) write grt_hold_shift.odb and
+# grt_hold_shift_slow.odb: hold repair in shift mode at FF, then at SS.
+# ROUTE_STEP=close writes grt_close.odb, with the slow corner: hold and
+# then setup at SS, the last repair on the global routes. ROUTE_STEP=detail
+# reads grt_close.odb and writes routed.odb. Each is a session of its
 # own, so that a change to a later step does not repeat the earlier ones,
 # and so that the clock trim times one corner alone: with both loaded, a
 # divided clock takes part of its latency up to its gate from the other
 # corner, which hid 299 hold misses at FF from the repair of run main3
 # and would move the trim (runs/route.rst, section 3).
 set route_step [expr {[info exists ::env(ROUTE_STEP)] ? $::env(ROUTE_STEP) : "global"}]
-if {$route_step ni {global split trim hold hold_fast hold_shift detail}} {
-    utl::error FLW 80 "ROUTE_STEP must be global, split, trim, hold, hold_fast, hold_shift or detail, not $route_step."
+if {$route_step ni {global split trim hold hold_fast hold_shift hold_shift_slow close detail}} {
+    utl::error FLW 80 "ROUTE_STEP must be global, split, trim, hold, hold_fast, hold_shift, hold_shift_slow, close or detail, not $route_step."
 }
 
 # Every repair of timing is followed by one of slew and capacitance, with
 # a fifth of the limits in hand and nets cut at 60 um: in run main4 no
 # step after the trim ran it, and a u_row_queue net (place5202, 53 loads)
 # came out at 398 ps against 320 (runs/route.rst, section 11).
-proc repair_electrical {} {
-    repair_design -slew_margin 20 -cap_margin 20 -max_wire_length 60
+# Case analysis holds scan_en and scan_mode in every mode, so their nets
+# carry no transition and repair_design skips them; sign-off's electrical
+# check still judges them, and in run main5 the scan enable of the
+# half-rate clock gate came out at 329.6 ps against 320 at SS after the
+# hold buffers (runs/route.rst, section 13). The case analysis is lifted
+# for the repair and set again to the mode's values.
+proc repair_electrical {{wire_cut 1}} {
+    global sdc_file
+    set held [get_ports {scan_en scan_mode}]
+    set value [expr {[string match *shift.sdc $sdc_file] ? 1 : 0}]
+    set length [expr {$wire_cut ? "-max_wire_length 60" : ""}]
+    unset_case_analysis $held
+    repair_design -slew_margin 20 -cap_margin 20 {*}$length
+    set_case_analysis $value $held
+}
+
+# Layers and the share of tracks held back, set in every session that
+# routes, since the adjustments are not kept in the database.
+proc route_layers {} {
+    # Signals use M2 to M7 and clock trunks M6 and M7. The router gives
+    # the clock range to clock nets with no register or macro clock pin,
+    # so leaf nets route as signals.
+    set_routing_layers -signal M2-M7 -clock M6-M7
+
+    # Part of each layer's tracks is held back for detailed routing. Run
+    # main5 held a quarter on every layer, and its detailed routing took 30
+    # passes (4 h 18 min), its markers mostly end-of-line keep-out, shorts
+    # and spacing on M2 to M4 (runs/route.rst, section 13): the lower
+    # layers keep more in hand from run main6.
+    set_global_routing_layer_adjustment M2 0.45
+    set_global_routing_layer_adjustment M3 0.40
+    set_global_routing_layer_adjustment M4 0.35
+    set_global_routing_layer_adjustment M5-M7 0.25
 }
 
 # Detailed routing is most of the run time and scales with threads; the
-# count is fixed so that runs repeat exactly.
-set_thread_count 8
+# count is fixed so that runs repeat exactly (12 from run main6; 8
+# before).
+set_thread_count 12
 
 if {$route_step eq "global"} {
 
@@ -51,13 +86,7 @@ if {$route_step eq "global"} {
     # Layers and the trunk rule
     # ----------------------------------------------------------------------
 
-    # Signals use M2 to M7 and clock trunks M6 and M7. The router gives
-    # the clock range to clock nets with no register or macro clock pin,
-    # so leaf nets route as signals.
-    set_routing_layers -signal M2-M7 -clock M6-M7
-
-    # A quarter of each layer's tracks is held back for detailed routing.
-    set_global_routing_layer_adjustment M2-M7 0.25
+    route_layers
 
     # Trunk nets that span 20 um or more get double spacing on M6 and M7
     # against coupling. Of the 1,301 trunk nets of run main3, 1,033 span
@@ -128,6 +157,7 @@ if {$route_step eq "global"} {
     # because a second incremental routing in one session stopped the
     # next buffer insertion (EST-0104).
     load_design grt_repair.odb {slow}
+    route_layers
     set_propagated_clock [all_clocks]
     set block [ord::get_db_block]
     if {![grt::have_routes]} {
@@ -151,6 +181,7 @@ if {$route_step eq "global"} {
     # ----------------------------------------------------------------------
 
     load_design grt_split.odb {slow}
+    route_layers
     set_propagated_clock [all_clocks]
     set block [ord::get_db_block]
     if {![grt::have_routes]} {
@@ -188,8 +219,12 @@ if {$route_step eq "global"} {
     # main4 lost 30 ps of setup at SS across its hold step and 12 ps more
     # in routing). Buffers are not removed here: in run main4 this repair
     # removed 2, and the slew repair of the earlier steps is not undone.
-    repair_timing -setup -setup_margin 10 -skip_buffer_removal -repair_tns 100 -max_passes 2
+    # Wires are cut at 60 um ahead of the setup repair, not after it: in
+    # the first trim of run main6 the repair reached +10.1 ps, and the 710
+    # buffers that the cut then put on 572 nets took setup to -99.7 ps.
     repair_electrical
+    repair_timing -setup -setup_margin 10 -skip_buffer_removal -repair_tns 100 -max_passes 2
+    repair_electrical 0
     detailed_placement
     check_placement -verbose
     global_route -end_incremental -congestion_report_file $reports/grt_congestion_trim.rpt
@@ -208,7 +243,7 @@ if {$route_step eq "global"} {
 
     write_db $build_dir/grt.odb
 
-} elseif {$route_step in {hold hold_fast hold_shift}} {
+} elseif {$route_step in {hold hold_fast hold_shift hold_shift_slow close}} {
 
     # ----------------------------------------------------------------------
     # Hold repair on the global routes
@@ -222,16 +257,34 @@ if {$route_step eq "global"} {
     # misses at FF, so hold_fast repairs what is left with FF alone, and
     # hold_shift does the same in shift mode, where the scan paths are
     # timed (sign-off read -7.7 ps of hold at FF in shift mode in run main4).
+    # hold_shift_slow repairs shift mode at SS: run main5 had no session
+    # of that mode and corner, and sign-off read -21.0 ps at SS on a scan
+    # path (u_splitter.mask[16]_reg/SI; runs/route.rst, section 13).
+    # close repairs hold at SS in func mode and then setup at SS, keeping 10
+    # ps in hand and removing no buffer: in run main5 the hold sessions
+    # took setup at SS from -25.2 to -58.3 ps, and nothing repaired it
+    # before detailed routing.
+    #
+    # Margins: sign-off of run main5 read hold 11.8 ps short at FF where
+    # the FF session had left +4.4 ps with 5 in hand, so the FF sessions
+    # keep 8 ps in hand. A first try of run main6 kept 10 ps in the
+    # two-corner session and 15 at FF: it added 1,951 and 1,425 buffers
+    # (run main5: 981 and 7), setup went to -145.8 ps at SS and -26.7 ps
+    # at FF, and the run was stopped.
     set steps {
-        hold       {grt.odb           grt_hold.odb       {slow fast}}
-        hold_fast  {grt_hold.odb      grt_hold_fast.odb  {fast}}
-        hold_shift {grt_hold_fast.odb grt_hold_shift.odb {fast}}
+        hold            {grt.odb                 grt_hold.odb            {slow fast} 5}
+        hold_fast       {grt_hold.odb            grt_hold_fast.odb       {fast}      8}
+        hold_shift      {grt_hold_fast.odb       grt_hold_shift.odb      {fast}      8}
+        hold_shift_slow {grt_hold_shift.odb      grt_hold_shift_slow.odb {slow}      5}
+        close           {grt_hold_shift_slow.odb grt_close.odb           {slow}      5}
     }
-    lassign [dict get $steps $route_step] input output corners
-    if {$route_step eq "hold_shift" && ![string match *shift.sdc $sdc_file]} {
-        utl::error FLW 93 "hold_shift needs SDC_FILE=constraints/shift.sdc, not $sdc_file."
+    lassign [dict get $steps $route_step] input output corners hold_margin
+    set shift_step [expr {$route_step in {hold_shift hold_shift_slow}}]
+    if {$shift_step != [string match *shift.sdc $sdc_file]} {
+        utl::error FLW 93 "$route_step and SDC_FILE=$sdc_file do not match: the shift steps take constraints/shift.sdc, the others constraints/func.sdc."
     }
     load_design $input $corners
+    route_layers
     set block [ord::get_db_block]
     if {![grt::have_routes]} {
         utl::error FLW 88 "$input holds no global routes."
@@ -242,10 +295,17 @@ if {$route_step eq "global"} {
 
     global_route -start_incremental
     set margins [expr {$route_step eq "hold" ? "-setup_margin 10" : ""}]
-    if {[catch {repair_timing -hold -hold_margin 5 {*}$margins -max_buffer_percent 10} message]} {
+    if {[catch {repair_timing -hold -hold_margin $hold_margin {*}$margins -max_buffer_percent 10} message]} {
         utl::warn FLW 82 "Hold repair stopped: $message"
     }
     repair_electrical
+
+    # Setup after the wire cuts, and slew and capacitance after it without
+    # them, as in the trim
+    if {$route_step eq "close"} {
+        repair_timing -setup -setup_margin 10 -skip_buffer_removal -repair_tns 100 -max_passes 4
+        repair_electrical 0
+    }
     detailed_placement
     check_placement -verbose
     global_route -end_incremental -congestion_report_file $reports/grt_congestion_$route_step.rpt
@@ -254,34 +314,21 @@ if {$route_step eq "global"} {
     estimate_parasitics -global_routing
     report_corner_slack ${route_step}_out $corners
     report_tns
+    if {$route_step eq "close"} {
+        report_check_types -max_slew -max_capacitance -max_fanout -violators
+        report_checks -path_delay max -format end -group_path_count 20
+        report_checks -path_delay min -format end -group_path_count 20
+    }
     write_db $build_dir/$output
 
 } else {
 
-    load_design grt_hold_shift.odb {slow}
+    load_design grt_close.odb {slow}
+    route_layers
     set block [ord::get_db_block]
     if {![grt::have_routes]} {
-        utl::error FLW 83 "grt_hold_shift.odb holds no global routes."
+        utl::error FLW 83 "grt_close.odb holds no global routes."
     }
-
-    # Hold at SS, where the fast corner's repair leaves some paths short
-    # (the trimmed tree read -45.3 ps of hold at SS on the global routes of
-    # run main4), then setup at SS after the hold buffers
-    estimate_with_sdc
-    report_corner_slack gdetail {slow}
-    detailed_placement
-    global_route -start_incremental
-    if {[catch {repair_timing -hold -hold_margin 5 -max_buffer_percent 10} message]} {
-        utl::warn FLW 82 "Hold repair stopped: $message"
-    }
-    repair_electrical
-    detailed_placement
-    check_placement -verbose
-    global_route -end_incremental -congestion_report_file $reports/grt_congestion_detail.rpt
-    global_connect
-    estimate_parasitics -global_routing
-    report_corner_slack gslowhold {slow}
-    report_tns
 
     # ----------------------------------------------------------------------
     # Detailed routing
