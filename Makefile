@@ -62,7 +62,8 @@ after = $(if $(ONLY),,$(1))
 
 .PHONY: all synth floorplan place report early check-floorplan \
         check-floorplan-bad function model-tests ci cts clock-report route final signoff clean \
-        eco extract clock-report-final clock-report-bad cell-report cell-report-bad scan-shift-final picture
+        eco extract clock-report-final clock-report-bad cell-report cell-report-bad scan-shift-final picture \
+        views views-bad
 
 all: report
 
@@ -159,7 +160,7 @@ clock-report: cts
 # Later stages
 # ----------------------------------------------------------------------
 
-ROUTE_OPENROAD := openroad -no_splash -exit -threads 8
+ROUTE_OPENROAD := openroad -no_splash -exit -threads 12
 GRT_IN    := $(BUILD)/cts.odb flow/route.tcl flow/clock_trim.tcl flow/common.tcl flow/config.tcl \
              constraints/func.sdc
 SPLIT_IN  := $(BUILD)/grt_repair.odb flow/route.tcl flow/clock_trim.tcl flow/common.tcl flow/config.tcl \
@@ -172,7 +173,11 @@ HOLD_FAST_IN  := $(BUILD)/grt_hold.odb flow/route.tcl flow/clock_trim.tcl flow/c
                  constraints/func.sdc
 HOLD_SHIFT_IN := $(BUILD)/grt_hold_fast.odb flow/route.tcl flow/clock_trim.tcl flow/common.tcl flow/config.tcl \
                  constraints/shift.sdc
-DRT_IN    := $(BUILD)/grt_hold_shift.odb flow/route.tcl flow/clock_trim.tcl flow/common.tcl flow/config.tcl \
+HOLD_SHIFT_SLOW_IN := $(BUILD)/grt_hold_shift.odb flow/route.tcl flow/clock_trim.tcl flow/common.tcl flow/config.tcl \
+                      constraints/shift.sdc
+CLOSE_IN  := $(BUILD)/grt_hold_shift_slow.odb flow/route.tcl flow/clock_trim.tcl flow/common.tcl flow/config.tcl \
+             constraints/func.sdc
+DRT_IN    := $(BUILD)/grt_close.odb flow/route.tcl flow/clock_trim.tcl flow/common.tcl flow/config.tcl \
              constraints/func.sdc
 ECO_SPEF_IN := $(BUILD)/routed.odb flow/extract.tcl flow/common.tcl flow/config.tcl
 ECO_COMMON := $(BUILD)/routed.spef flow/eco.tcl flow/common.tcl flow/config.tcl
@@ -180,6 +185,7 @@ ECO_SETUP_IN := $(BUILD)/routed.odb $(ECO_COMMON) constraints/func.sdc
 ECO_SLOW_IN  := $(BUILD)/eco_setup.odb $(ECO_COMMON) constraints/func.sdc
 ECO_FAST_IN  := $(BUILD)/eco_hold_slow.odb $(ECO_COMMON) constraints/func.sdc
 ECO_SHIFT_IN := $(BUILD)/eco_hold_fast.odb $(ECO_COMMON) constraints/shift.sdc
+ECO_SHIFT_SLOW_IN := $(BUILD)/eco_hold_shift.odb $(ECO_COMMON) constraints/shift.sdc
 # The database that the final stage starts from: eco, after the
 # flavour swaps on the routed database (flow/eco.tcl), or routed
 FINAL_FROM ?= eco
@@ -193,6 +199,8 @@ route: $(call after,cts)
 	$(call stage,grt_hold,$(HOLD_IN),ROUTE_STEP=hold $(ROUTE_OPENROAD) flow/route.tcl,$(BUILD)/grt_hold.odb)
 	$(call stage,grt_hold_fast,$(HOLD_FAST_IN),ROUTE_STEP=hold_fast $(ROUTE_OPENROAD) flow/route.tcl,$(BUILD)/grt_hold_fast.odb)
 	$(call stage,grt_hold_shift,$(HOLD_SHIFT_IN),ROUTE_STEP=hold_shift SDC_FILE=constraints/shift.sdc $(ROUTE_OPENROAD) flow/route.tcl,$(BUILD)/grt_hold_shift.odb)
+	$(call stage,grt_hold_shift_slow,$(HOLD_SHIFT_SLOW_IN),ROUTE_STEP=hold_shift_slow SDC_FILE=constraints/shift.sdc $(ROUTE_OPENROAD) flow/route.tcl,$(BUILD)/grt_hold_shift_slow.odb)
+	$(call stage,grt_close,$(CLOSE_IN),ROUTE_STEP=close $(ROUTE_OPENROAD) flow/route.tcl,$(BUILD)/grt_close.odb)
 	$(call stage,drt,$(DRT_IN),ROUTE_STEP=detail $(ROUTE_OPENROAD) flow/route.tcl,$(BUILD)/routed.odb)
 
 # Flavour swaps for the last setup and hold misses on the routed
@@ -202,7 +210,8 @@ eco: $(call after,route)
 	$(call stage,eco_setup,$(ECO_SETUP_IN),ECO_STEP=setup $(OPENROAD) flow/eco.tcl,$(BUILD)/eco_setup.odb)
 	$(call stage,eco_hold_slow,$(ECO_SLOW_IN),ECO_STEP=hold_slow $(OPENROAD) flow/eco.tcl,$(BUILD)/eco_hold_slow.odb)
 	$(call stage,eco_hold_fast,$(ECO_FAST_IN),ECO_STEP=hold_fast $(OPENROAD) flow/eco.tcl,$(BUILD)/eco_hold_fast.odb)
-	$(call stage,eco_hold_shift,$(ECO_SHIFT_IN),ECO_STEP=hold_shift SDC_FILE=constraints/shift.sdc $(OPENROAD) flow/eco.tcl,$(BUILD)/eco.odb)
+	$(call stage,eco_hold_shift,$(ECO_SHIFT_IN),ECO_STEP=hold_shift SDC_FILE=constraints/shift.sdc $(OPENROAD) flow/eco.tcl,$(BUILD)/eco_hold_shift.odb)
+	$(call stage,eco_hold_shift_slow,$(ECO_SHIFT_SLOW_IN),ECO_STEP=hold_shift_slow SDC_FILE=constraints/shift.sdc $(OPENROAD) flow/eco.tcl,$(BUILD)/eco.odb)
 
 final: $(call after,$(if $(filter eco,$(FINAL_FROM)),eco,route))
 	$(call stage,final,$(FINAL_IN),FINAL_FROM=$(FINAL_FROM) $(OPENROAD) flow/final.tcl,$(BUILD)/final.odb)
@@ -293,7 +302,121 @@ signoff: $(call after,final) extract picture
 	        status=1; \
 	    fi; \
 	done; \
+	if ! $(MAKE) --no-print-directory views; then \
+	    echo "views: failed"; \
+	    status=1; \
+	fi; \
 	exit $$status
+
+# ----------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------
+
+VIEWS          := $(BUILD)/views
+VIEWS_OPENROAD := openroad -no_splash -exit -threads 2
+VIEWS_STA      := sta -no_splash -exit
+VIEW_WRITE     := $(VIEWS_OPENROAD) flow/views.tcl
+VIEW_READ      := $(VIEWS_OPENROAD) scripts/views_readback.tcl
+VIEW_READ_STA  := $(VIEWS_STA) scripts/views_readback.tcl
+VIEW_REFERENCE := $(VIEWS)/work/reference.txt
+
+# VIEWS_SKIP="gds spef" leaves out the views that an unrouted database
+# cannot give, for trials on a copy of an earlier one.
+VIEWS_SKIP ?=
+VIEW_SPEF  := $(if $(filter spef,$(VIEWS_SKIP)),,$(BUILD)/final.spef)
+
+# $(call view,log name,view,command)
+define view
+	@echo "views: $(2)"; \
+	if ! { $(3); } > $(LOGS)/views_$(1).log 2>&1; then \
+	    tail -n 20 $(LOGS)/views_$(1).log; \
+	    echo "views: $(2) failed, log in $(LOGS)/views_$(1).log"; \
+	    exit 1; \
+	fi
+endef
+
+# The SS and FF SPEF are copies of one extraction, as the platform has
+# a single rules file for every corner.
+views: $(call after,extract)
+	@rm -rf $(VIEWS)
+	@mkdir -p $(VIEWS)/work $(LOGS)
+	@for view in $(VIEWS_SKIP); do \
+	    case $$view in \
+	        gds|spef) echo "views: $$view SKIPPED (VIEWS_SKIP), not built or read back" ;; \
+	        *) echo "views: VIEWS_SKIP may name gds and spef, not $$view"; exit 1 ;; \
+	    esac; \
+	done
+	$(if $(filter gds,$(VIEWS_SKIP)),,$(call view,gds,$(DESIGN).gds,cp $(BUILD)/final.gds $(VIEWS)/$(DESIGN).gds))
+	$(if $(filter spef,$(VIEWS_SKIP)),,$(call view,spef,$(DESIGN)_ss.spef and $(DESIGN)_ff.spef,\
+	    cp $(BUILD)/final.spef $(VIEWS)/$(DESIGN)_ss.spef && cp $(BUILD)/final.spef $(VIEWS)/$(DESIGN)_ff.spef))
+	$(call view,layout,$(DESIGN).lef $(DESIGN).v $(DESIGN)_pg.v,VIEW_STEP=layout $(VIEW_WRITE))
+	@sed '/^[[:space:]]*set_driving_cell/d' constraints/func.sdc > $(VIEWS)/work/func_model.sdc
+	$(call view,model_ss,$(DESIGN)_ss.lib,VIEW_STEP=model VIEW_CORNER=slow SDC_FILE=$(VIEWS)/work/func_model.sdc \
+	    VIEW_SPEF=$(VIEW_SPEF) $(VIEW_WRITE))
+	$(call view,model_ff,$(DESIGN)_ff.lib,VIEW_STEP=model VIEW_CORNER=fast SDC_FILE=$(VIEWS)/work/func_model.sdc \
+	    VIEW_SPEF=$(VIEW_SPEF) $(VIEW_WRITE))
+	$(call view,sdc_func,$(DESIGN)_func.sdc,VIEW_STEP=constraints SDC_FILE=constraints/func.sdc \
+	    VIEW_SPEF=$(VIEW_SPEF) $(VIEW_WRITE))
+	$(call view,sdc_shift,$(DESIGN)_shift.sdc,VIEW_STEP=constraints SDC_FILE=constraints/shift.sdc \
+	    VIEW_SPEF=$(VIEW_SPEF) $(VIEW_WRITE))
+	$(call view,reference,reference of $(BUILD)/final.odb,VIEW_CHECK=reference $(VIEW_READ))
+	$(if $(filter gds,$(VIEWS_SKIP)),,$(call view,read_gds,read-back of $(DESIGN).gds,\
+	    $(PYTHON_EXE) scripts/views_readback.py $(VIEWS)/$(DESIGN).gds $(VIEW_REFERENCE)))
+	$(call view,read_lef,read-back of $(DESIGN).lef,VIEW_CHECK=lef VIEW_FILE=$(VIEWS)/$(DESIGN).lef $(VIEW_READ))
+	$(call view,read_lib_ss,read-back of $(DESIGN)_ss.lib,VIEW_CHECK=liberty VIEW_FILE=$(VIEWS)/$(DESIGN)_ss.lib $(VIEW_READ_STA))
+	$(call view,read_lib_ff,read-back of $(DESIGN)_ff.lib,VIEW_CHECK=liberty VIEW_FILE=$(VIEWS)/$(DESIGN)_ff.lib $(VIEW_READ_STA))
+	$(call view,read_netlist,read-back of $(DESIGN).v,VIEW_CHECK=netlist VIEW_FILE=$(VIEWS)/$(DESIGN).v $(VIEW_READ))
+	$(call view,read_netlist_pg,read-back of $(DESIGN)_pg.v,VIEW_CHECK=netlist_pg VIEW_FILE=$(VIEWS)/$(DESIGN)_pg.v $(VIEW_READ))
+	$(if $(filter spef,$(VIEWS_SKIP)),,$(call view,read_spef_ss,read-back of $(DESIGN)_ss.spef,\
+	    VIEW_CHECK=spef VIEW_FILE=$(VIEWS)/$(DESIGN)_ss.spef $(VIEW_READ_STA)))
+	$(if $(filter spef,$(VIEWS_SKIP)),,$(call view,read_spef_ff,read-back of $(DESIGN)_ff.spef,\
+	    VIEW_CHECK=spef VIEW_FILE=$(VIEWS)/$(DESIGN)_ff.spef $(VIEW_READ_STA)))
+	$(call view,read_sdc_func,read-back of $(DESIGN)_func.sdc,VIEW_CHECK=sdc VIEW_FILE=$(VIEWS)/$(DESIGN)_func.sdc $(VIEW_READ_STA))
+	$(call view,read_sdc_shift,read-back of $(DESIGN)_shift.sdc,VIEW_CHECK=sdc VIEW_FILE=$(VIEWS)/$(DESIGN)_shift.sdc $(VIEW_READ_STA))
+	@ls -l $(VIEWS)
+	@echo "views: built and read back in $(VIEWS)$(if $(VIEWS_SKIP),; SKIPPED: $(VIEWS_SKIP))"
+
+# Each read-back must reject a damaged copy of its view: a truncated
+# GDS, LEF, netlist and SPEF, a Liberty without the block's cell, the
+# netlist without supply pins given as the one with them, and an SDC
+# that names a missing port.
+VIEWS_BAD := $(BUILD)/views_bad
+
+# $(call rejects,view,command)
+define rejects
+	@if { $(2); } > $(LOGS)/views_bad_$(1).log 2>&1; then \
+	    echo "views-bad: the read-back passed a damaged $(1)"; \
+	    exit 1; \
+	elif ! grep 'rejected' $(LOGS)/views_bad_$(1).log; then \
+	    tail -n 20 $(LOGS)/views_bad_$(1).log; \
+	    echo "views-bad: the read-back of the damaged $(1) failed without rejecting it"; \
+	    exit 1; \
+	fi
+endef
+
+views-bad: $(call after,views)
+	@rm -rf $(VIEWS_BAD)
+	@mkdir -p $(VIEWS_BAD) $(LOGS)
+	@for view in $(VIEWS_SKIP); do echo "views-bad: $$view SKIPPED (VIEWS_SKIP)"; done
+	@set -e; cd $(VIEWS); bad=$(abspath $(VIEWS_BAD)); \
+	half() { head -n $$(( $$(wc -l < $$1) / 2 )) $$1 > $$bad/$$1; }; \
+	half $(DESIGN).lef; \
+	half $(DESIGN).v; \
+	cp $(DESIGN).v $$bad/$(DESIGN)_pg.v; \
+	sed 's/cell ("$(DESIGN)")/cell ("$(DESIGN)_other")/' $(DESIGN)_ss.lib > $$bad/$(DESIGN)_ss.lib; \
+	cp $(DESIGN)_func.sdc $$bad/; \
+	echo 'set_input_delay 0 -clock clk_core [get_ports no_such_port]' >> $$bad/$(DESIGN)_func.sdc; \
+	$(if $(filter gds,$(VIEWS_SKIP)),,head -c $$(( $$(stat -c %s $(DESIGN).gds) / 2 )) $(DESIGN).gds > $$bad/$(DESIGN).gds;) \
+	$(if $(filter spef,$(VIEWS_SKIP)),,half $(DESIGN)_ss.spef;) \
+	true
+	$(if $(filter gds,$(VIEWS_SKIP)),,$(call rejects,gds,$(PYTHON_EXE) scripts/views_readback.py $(VIEWS_BAD)/$(DESIGN).gds $(VIEW_REFERENCE)))
+	$(call rejects,lef,VIEW_CHECK=lef VIEW_FILE=$(VIEWS_BAD)/$(DESIGN).lef $(VIEW_READ))
+	$(call rejects,liberty,VIEW_CHECK=liberty VIEW_FILE=$(VIEWS_BAD)/$(DESIGN)_ss.lib $(VIEW_READ_STA))
+	$(call rejects,netlist,VIEW_CHECK=netlist VIEW_FILE=$(VIEWS_BAD)/$(DESIGN).v $(VIEW_READ))
+	$(call rejects,netlist_pg,VIEW_CHECK=netlist_pg VIEW_FILE=$(VIEWS_BAD)/$(DESIGN)_pg.v $(VIEW_READ))
+	$(if $(filter spef,$(VIEWS_SKIP)),,$(call rejects,spef,VIEW_CHECK=spef VIEW_FILE=$(VIEWS_BAD)/$(DESIGN)_ss.spef $(VIEW_READ_STA)))
+	$(call rejects,sdc,VIEW_CHECK=sdc VIEW_FILE=$(VIEWS_BAD)/$(DESIGN)_func.sdc $(VIEW_READ_STA))
+	@echo "views-bad: every damaged view was rejected as expected$(if $(VIEWS_SKIP), (SKIPPED: $(VIEWS_SKIP)))"
 
 clean:
 	rm -rf $(STAMPS) $(LOGS) $(BUILD)/reports
