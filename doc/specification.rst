@@ -276,10 +276,10 @@ output is a clock. The gates' test enables are tied to ``scan_en``.
 
 The three functional clocks come from one source. The divided clocks are
 declared as generated clocks on the gate outputs with clk_core as master
-(edges 1 2 5 and 1 2 9) and are timed against clk_core with no
-asynchronous group, false path or multicycle path among them, as advised
-by the reference on clock-domain crossing (section "Scope and clock
-assumption").
+(edges 1 2 5 and 1 2 9) and are timed against clk_core, as advised by the
+reference on clock-domain crossing (section "Scope and clock
+assumption"). Section 5.4 lists the case analyses, generated clocks and
+exceptions of the constraints.
 
 Crossings between the functional clocks are plain registers timed by STA:
 core to half over one core period, half to core over one core period
@@ -337,6 +337,52 @@ While any reset is active behind the encoder link, ``enc_ready`` is 0.
 ``map_valid`` is 0 while the data path is in reset and ``rsp_valid`` is 0
 while the response stream is. After any reset the slice drops data words
 until the next ``enc_first``. Frames in flight are lost.
+
+5.4 Timing constraints
+----------------------
+
+The constraints of the two modes are constraints/func.sdc and
+constraints/shift.sdc. The next table lists every case analysis,
+generated clock, maximum delay and false path in them, with its reason.
+
+=====  ===============================  ===========================  ==================================================
+Mode   Constraint                       Object                       Reason
+=====  ===============================  ===========================  ==================================================
+func   case analysis 0                  ``scan_mode``, ``scan_en``   Functional mode. The root multiplexer selects
+                                                                     ``clk_core`` and every scan flop takes its data
+                                                                     input.
+func   generated clock ``clk_half``,    half gate output, source at  The gate passes every second core pulse. With the
+       edges 1 2 5                      the root multiplexer output  root multiplexer output as source, every crossing
+                                                                     with ``clk_core`` is timed over one core period.
+func   generated clock                  quarter gate output, source  The gate passes one core pulse in four, with the
+       ``clk_quarter``, edges 1 2 9     at the root multiplexer      same source and master as ``clk_half``.
+                                        output
+func   maximum delay 888.9 ps, clock    from ``rst_n``               ``rst_n`` is asynchronous and reaches only the
+       latency ignored                                               first synchronizer stage. The bound of one core
+                                                                     period makes the pin reach the synchronizer in the
+                                                                     cycle in which it changes.
+func   false path, hold only            from ``rst_n``               The synchronizer resolves the arrival time of
+                                                                     ``rst_n``, so its first stage has no hold
+                                                                     requirement.
+shift  case analysis 1                  ``scan_mode``, ``scan_en``   Shift mode. The root multiplexer selects
+                                                                     ``scan_clk`` and every scan flop takes its scan
+                                                                     input.
+shift  maximum delay 888.9 ps, clock    from ``rst_n``               The path keeps its functional bound of one core
+       latency ignored                                               period, for the same reason as in func mode.
+shift  false path, hold only            from ``rst_n``               As in func mode.
+=====  ===============================  ===========================  ==================================================
+
+Neither file disables a timing arc or holds a multicycle path or a clock
+group. Shift mode declares no generated clock, because every flop is then
+clocked by ``scan_clk`` through the root multiplexer (section 5.2).
+
+No asynchronous clock group, false path or multicycle path stands among
+the three functional clocks (``clk_core``, ``clk_half``,
+``clk_quarter``).
+
+The zero input delay on ``rst_n`` is not an exception. It only gives the
+port a clock, so that the first synchronizer stage counts as a
+constrained endpoint.
 
 6. Configuration and schedule unit
 ==================================
