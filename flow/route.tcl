@@ -60,15 +60,13 @@ proc route_layers {} {
     # so leaf nets route as signals.
     set_routing_layers -signal M2-M7 -clock M6-M7
 
-    # Part of each layer's tracks is held back for detailed routing. Run
-    # main5 held a quarter on every layer, and its detailed routing took 30
-    # passes (4 h 18 min), its markers mostly end-of-line keep-out, shorts
-    # and spacing on M2 to M4 (runs/route.rst, section 13): the lower
-    # layers keep more in hand from run main6.
-    set_global_routing_layer_adjustment M2 0.45
-    set_global_routing_layer_adjustment M3 0.40
-    set_global_routing_layer_adjustment M4 0.35
-    set_global_routing_layer_adjustment M5-M7 0.25
+    # A quarter of each layer's tracks is held back for detailed routing.
+    # A first pass of run main6 held 0.45, 0.40 and 0.35 on M2 to M4
+    # against the slow detailed routing of run main5. After the hold
+    # buffers that left overflow which the incremental router did not clear
+    # in 25 minutes, and rerouted with a quarter some nets came out with
+    # detours of up to 500 ps (runs/route.rst, section 14).
+    set_global_routing_layer_adjustment M2-M7 0.25
 }
 
 # Detailed routing is most of the run time and scales with threads; the
@@ -298,7 +296,13 @@ if {$route_step eq "global"} {
     if {[catch {repair_timing -hold -hold_margin $hold_margin {*}$margins -max_buffer_percent 10} message]} {
         utl::warn FLW 82 "Hold repair stopped: $message"
     }
-    repair_electrical
+    # The shift steps leave slew and wire length to the func steps. In
+    # run main6 the cut in shift mode found 170 nets that the func step
+    # before it had not cut, and the incremental routing of its 247
+    # buffers ran 25 minutes without finishing.
+    if {!$shift_step} {
+        repair_electrical
+    }
 
     # Setup after the wire cuts, and slew and capacitance after it without
     # them, as in the trim

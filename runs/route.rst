@@ -722,3 +722,51 @@ on the extracted database: at SS, insertion met (core 358.3, half 409.9,
 quarter 429.4 ps), core skew 89.1 ps missed (run main4: 102.0),
 core to quarter 89.9 and quarter to core 82.2 ps missed; at FF every
 figure met (core skew 44.4 ps; run main4: 94.4).
+
+14. Run main6, first pass stopped at global routing
+====================================================
+
+Run main6 was built from a clean build folder with the RTL of commit
+8012623 (75,900 cells, die 214.812 x 178.740 um, +84.1 ps with ideal
+clocks after placement) and the tree of commit f0ace75. Its first pass
+(main6a) changed the route steps of run main5 in three ways, and was
+stopped before detailed routing.
+
+Tracks held back on M2 to M4 were raised to 0.45, 0.40 and 0.35 (M5 to
+M7 at 0.25), against the 30 passes of run main5's detailed routing.
+Global routing then left no overflow (925,535 um, against 878,292 um in
+run main5), but each later repair read worse once rerouted:
+
+=========================================  ===========  ===========
+Step (SS, func)                            In session   Rerouted
+=========================================  ===========  ===========
+global, setup repair                       -6.0 ps      -127.7 ps
+trim, setup repair, then 60 um wire cut    +10.1 ps     -99.7 ps
+trim, wire cut, then setup repair          +4.5 ps      -7.6 ps
+=========================================  ===========  ===========
+
+The trim's cut of every wire over 60 um put 737 buffers on 580 nets
+after the setup repair, untimed. Cutting ahead of the repair, and
+repairing slew and capacitance without a cut after it, kept the trim's
+result (-7.6 ps, total -7.6 ps). Its worst paths were the
+``u_sign_permuter`` selects, fanned out from ``u_row_queue.slot_sign_amount``.
+
+Hold was then repaired with 10 ps in hand in the two-corner session and
+15 ps at FF. That added 1,951 and 1,425 buffers (run main5: 981 and 7),
+and setup went to -145.8 ps at SS and -26.7 ps at FF, so the sessions
+were stopped and rerun with 5 and 8 ps: 1,103 and 281 buffers, hold
++5.1 ps at SS and +4.4 ps at FF. Shift mode at FF and at SS needed no
+buffer. Setup at SS read -143.8 ps after them, on ``u_bank_writer`` paths
+whose drivers now carried hold chains.
+
+In the shift step and then in the close step, the 60 um cut found 170
+nets and put 247 buffers on them, and the incremental global routing of
+those buffers did not end in 25 minutes (FastRoute maze routing in
+``endIncremental``). A fresh global routing of the database after the
+hold steps had not removed its overflow after 25 minutes either. With a
+quarter held back on every layer, the close step ended, but rerouted
+some nets of the bank writer with detours: setup -619.7 ps and hold
+-100.3 ps at SS, a clock leaf 160 ps late. The pass was stopped, and
+run main6 was started again from the tree with a quarter on every layer,
+the trim and hold changes above, and the shift steps without the wire
+cut.
