@@ -18,7 +18,9 @@ Run main5 starts from a new synthesis and placement (clock pins under
 the core sinks, one read-set copy per bank); its rows come from the SS
 sessions of the trim and of the detail step, before detailed routing,
 and from the ECO sessions on the extraction of the routed database
-(flow/eco.tcl of commit 1ffea96).
+(flow/eco.tcl of commit 1ffea96). Run main6a, the first pass of run
+main6, was stopped at global routing (route.rst, section 14); its area
+is the die of run main6 (214.812 x 178.740 um).
 
 =======  ===========  =====================  ==========  ===========  ==========  ========  =====  ============
 Run      Commit       Stage reached          WNS (ps)    TNS (ps)     Hold (ps)   Overflow  DRC    Area (um2)
@@ -40,6 +42,12 @@ main5    2795fc0      global route, trim     -25.2       -387         -54.1     
 main5    2795fc0      global route, hold     -58.3       -670         +5.2        0         none   38,405
 main5    2795fc0      detailed route         -118.8      -3,388       +4.7        0         0      38,405
 main5    1ffea96      ECO, flavour swaps     +5.8        0            -4.3 (FF)   0         0      38,405
+main6a   f4f220f      global route, trim     -7.6        -7.6         -57.6       0         none   38,396
+main6a   f4f220f      global route, hold     -143.8      not kept     +5.1        not kept  none   38,396
+main6a   f4f220f      global route, close    -619.7      -11,788      -100.3      not kept  none   38,396
+main6    5a6a955      global route, trim     -37.1       -2,587       -46.9       0         none   38,396
+main6    5a6a955      global route, hold     -91.4       not kept     +4.9        not kept  none   38,396
+main6    5a6a955      global route, close    +10.4       0            +5.3        not kept  none   38,396
 =======  ===========  =====================  ==========  ===========  ==========  ========  =====  ============
 
 Runs e64, e32 and e32_nt were made while the flow scripts were being

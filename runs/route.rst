@@ -770,3 +770,42 @@ some nets of the bank writer with detours: setup -619.7 ps and hold
 run main6 was started again from the tree with a quarter on every layer,
 the trim and hold changes above, and the shift steps without the wire
 cut.
+
+15. Run main6, global routing
+=============================
+
+Run main6 (flow of commit 5a6a955) started again from the tree of the
+first pass, with a quarter of the tracks held back on every layer.
+Global routing left no overflow with 897,634 um. The steps read, at SS
+in func mode after each reroute:
+
+==================  ==========  ===========  =========  ========================
+Step                Setup (ps)  Total (ps)   Hold (ps)  Buffers
+==================  ==========  ===========  =========  ========================
+global, repair      -26.4       -530         -18.6      slew and length repair
+trim                -37.1       -2,587       -46.9      275 wire cuts, 6 setup
+hold (SS and FF)    -91.4       not kept     +4.9       1,296 hold
+hold_fast (FF)                                +3.6 FF    345 hold
+hold_shift (FF)                               +8.0 FF    none
+hold_shift_slow                               +5.3       1
+close               +10.4       0            +5.3       14 length, 17 setup
+==================  ==========  ===========  =========  ========================
+
+The setup figure of the hold row is the close step's first reading,
+with SS alone. The close step repaired setup at SS after the hold
+buffers (359 cells resized, 17 buffers, 8 clones, 53 pin swaps) and met
+it with 10.4 ps in hand, hold at SS keeping +5.3 ps; its setup figure
+after the reroute equals the one in the session. Leaf means at SS after
+the trim:
+
+=================  ======  ======  ======  =======
+Target             Leaves  Mean    Lowest  Highest
+=================  ======  ======  ======  =======
+clk_core 350       209     358.9   340.6   374.3
+clk_core 385       73      395.6   380.1   414.7
+clk_half 410       60      419.9   400.6   431.8
+clk_quarter 420    582     432.1   407.3   446.2
+=================  ======  ======  ======  =======
+
+The quarter tree's latest leaf came in from 458.1 ps (run main5) to
+446.2 ps, and the hand-off group's from 421.9 to 414.7 ps.
