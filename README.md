@@ -52,7 +52,18 @@ extracted database met every figure at FF (core skew 44.4 ps) and
 missed at SS the core skew (89.1 ps) and the core-quarter groups (89.9
 and 82.2 ps); insertion met (core 358.3, half 409.9, quarter 429.4 ps).
 The table below keeps the full sign-off of run main4 until a full
-sign-off of main5 has run.
+sign-off of a later run has run.
+
+Run main6, the fourth pass (flow of commit 5a6a955, RTL of commit
+8012623), acts on the misses of run main5. Its route steps cut long
+wires ahead of setup repair, repair hold in shift mode at SS as well,
+and end with a close step that repairs setup at SS after the hold
+buffers; scan enable nets join the slew repair. On the global routes
+after the close step, setup at SS met with 10.4 ps in hand and hold at
+SS with 5.3 ps, with no overflow, and the latest clock leaves came in
+(quarter tree 446.2 ps against 458.1 in run main5, hand-off group 414.7
+against 421.9). A first pass with more tracks held back on M2 to M4 was
+stopped at global routing (runs/route.rst, sections 14 and 15).
 
 The next table gives the targets against the measured figures. Unless
 another run is named, a figure comes from the sign-off of run main4, the
@@ -156,11 +167,12 @@ OpenROAD, OpenSTA, Verilator, Icarus Verilog, KLayout, Python 3 and the
 | `make place` | floorplan, power grid, scan, placement |
 | `make report` | timing at SS in func mode and the placed layout picture |
 | `make cts`, `make clock-report` | clock trees with repair, and the clock report at SS and FF on the placement estimate |
-| `make route` | global routing with slew and setup repair and the clock trim at SS, hold repair with SS and FF, then FF alone in func and in shift mode, then detailed routing |
-| `make eco` | threshold-flavour swaps on the routed database: faster cells on failing setup paths at SS, slower cells on failing hold paths at SS, FF and FF in shift mode; no cell moves and no wire changes (`make final` starts from it; `FINAL_FROM=routed` skips it) |
+| `make route` | global routing with slew, length and setup repair, the clock trim at SS, hold repair with SS and FF, then FF alone in func mode, then FF and SS in shift mode, a close step that repairs hold and then setup at SS, then detailed routing |
+| `make eco` | threshold-flavour swaps on the routed database: faster cells on failing setup paths at SS, slower cells on failing hold paths at SS and FF in func mode and at FF and SS in shift mode; no cell moves and no wire changes (`make final` starts from it; `FINAL_FROM=routed` skips it) |
 | `make final` | filler cells, final database, DEF, netlist and GDS |
 | `make clock-report-final`, `make clock-report-bad` | clock report on the extracted routed database; a copy with one SRAM clock late must fail it |
-| `make signoff` | everything above from a clean checkout, extraction, the routed layout picture, the full `signoff run`, and the project's own scripts at sign-off (clock report on the extracted database, SLVT share and utilization with its failing case, four-state run, scan shift on the routed database) |
+| `make signoff` | everything above from a clean checkout, extraction, the routed layout picture, the full `signoff run`, the project's own scripts at sign-off (clock report on the extracted database, SLVT share and utilization with its failing case, four-state run, scan shift on the routed database), and the hand-off views |
+| `make views`, `make views-bad` | hand-off views of the final database (GDS, abstract LEF, Liberty at SS and FF, netlists with and without supply pins, SPEF, SDC of each mode), each read back by a tool that consumes it; damaged copies must be rejected |
 | `make four-state`, `make scan-shift` | four-state run after reset (in CI), scan shift and capture through every chain (about five minutes, outside CI) |
 
 `ONLY=1` runs a target's own stages on the databases already built,
