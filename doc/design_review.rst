@@ -120,8 +120,8 @@ it. A cover marked open is not run yet and stands in signoff/pending.
      - low
      - Gated clocks whose quarter edges coincide with half and core
        edges.
-     - Edge assertion in ``ilv_clocking``; generated-clock edges in both
-       SDC files.
+     - Edge assertion in ``ilv_clocking``; generated-clock edges in the
+       functional SDC (shift mode has no divided clock).
 
 2. Second review of the plan
 ============================

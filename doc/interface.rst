@@ -45,16 +45,15 @@ The next table gives the external delays. The encoder and response
 neighbours also need a budget for the two ready signals in their own
 direction. These are set from the same neighbours' distances.
 
-=====================================  ===============  ==========
-Ports                                  Delay            Value
-=====================================  ===============  ==========
-enc_valid, enc_type, enc_first,        input            400 ps
-enc_data
-enc_ready                              output           400 ps
-map_valid, map_first, map_data         output           356 ps
-rsp_valid, rsp_last, rsp_data          output           445 ps
-rsp_ready                              input            445 ps
-=====================================  ===============  ==========
+==========================================  ===============  ==========
+Ports                                       Delay            Value
+==========================================  ===============  ==========
+enc_valid, enc_type, enc_first, enc_data    input            400 ps
+enc_ready                                   output           400 ps
+map_valid, map_first, map_data              output           356 ps
+rsp_valid, rsp_last, rsp_data               output           445 ps
+rsp_ready                                   input            445 ps
+==========================================  ===============  ==========
 
 2. Encoder link
 ===============
@@ -198,7 +197,7 @@ Code    Name                  Cause
 0x01    UNBALANCED            table write with other than 128 ones
 0x02    BAD_ENTRY             table write to an entry not below E
 0x03    UNKNOWN_OPCODE        opcode not 1, 2 or 3
-======  ==========================================================
+======  ====================  ==========================================
 
 A rejected table write increments ``table_rejects``, and an executed one
 ``table_writes``. An entry index not below E is reported as BAD_ENTRY

@@ -462,7 +462,7 @@ go to the east region and the keep-out gap.
 8. Power grid
 =============
 
-The grid has M1 and M2 rails, M5 and M6 straps, macro grids with M5
+The grid has M1 and M2 rails, M5, M6 and M7 straps, macro grids with M5
 straps over the macros' M4 rails, and an M8 and M9 mesh with the block's
 supply pins on M9. The static drop limit is 2% per rail, with 1.5 mW for
 each macro while it is accessed. Every macro is accessed in every half

@@ -351,14 +351,14 @@ described in runs/route.rst, section 8; its tree was not kept.
 The trim took 1,170, 129 and 3 buffers in three rounds (1,302 in all).
 Leaf means at SS on the placement estimate (FLW-0063 of the tree log):
 
-=================  ======  ======  ======  =======
-Target             Leaves  Mean    Lowest  Highest
-=================  ======  ======  ======  =======
-clk_core 350       195     373.0   340.9   405.4
-clk_core 385 (hand-off)  62  384.3  371.3   404.6
-clk_half 410       52      403.5   392.1   421.1
-clk_quarter 420    700     417.7   406.1   430.6
-=================  ======  ======  ======  =======
+=======================  ======  ======  ======  =======
+Target                   Leaves  Mean    Lowest  Highest
+=======================  ======  ======  ======  =======
+clk_core 350             195     373.0   340.9   405.4
+clk_core 385 (hand-off)  62      384.3   371.3   404.6
+clk_half 410             52      403.5   392.1   421.1
+clk_quarter 420          700     417.7   406.1   430.6
+=======================  ======  ======  ======  =======
 
 The core leaves end 23 ps above their target on the estimate: split
 copies load the nets above them, and a trim can only add delay. Routed,

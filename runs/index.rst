@@ -22,33 +22,33 @@ and from the ECO sessions on the extraction of the routed database
 main6, was stopped at global routing (route.rst, section 14); its area
 is the die of run main6 (214.812 x 178.740 um).
 
-=======  ===========  =====================  ==========  ===========  ==========  ========  =====  ============
-Run      Commit       Stage reached          WNS (ps)    TNS (ps)     Hold (ps)   Overflow  DRC    Area (um2)
-=======  ===========  =====================  ==========  ===========  ==========  ========  =====  ============
-e64      (none)       global route estimate  not kept    not kept     not run     0         none   45,213
-e32      79a396b      global route estimate  -156.8      -5,978       not run     0         none   38,724
-e32_nt   79a396b      placement              -286.4      -93,688      not run     not run   none   38,724
-main     04adc63      global route estimate  +12.0       0            not run     0         none   38,405
-main2    c944879      global route estimate  +20.1       0            not run     0         none   38,434
-cts8     (none)       clock tree, repair     +20.0       0            -55.9       not run   none   38,405
-cts_mn2  22811fd      clock tree, repair     +4.7        0            -50.1       not run   none   38,434
-cts_gate b4d76e7      clock tree, repair     +11.6       0            -19.2       not run   none   38,434
-main3    77098fd      global route, repair   -29.0       -239         -31.3 (FF)  0         none   38,434
-main3    47ac90b      sign-off, routed       -24.9       -35.9        -40.9 (FF)  0         0      38,434
-main4    a3a977d      global route, trim     -2.3        -2.25        -45.3       0         none   38,434
-main4    a3a977d      global route, hold     -32.4       -78.6        +4.8 (FF)   0         none   38,434
-main4    a3a977d      sign-off, routed       -44.5       -822         -16.5 (FF)  0         0      38,434
-main5    2795fc0      global route, trim     -25.2       -387         -54.1       0         none   38,405
-main5    2795fc0      global route, hold     -58.3       -670         +5.2        0         none   38,405
-main5    2795fc0      detailed route         -118.8      -3,388       +4.7        0         0      38,405
-main5    1ffea96      ECO, flavour swaps     +5.8        0            -4.3 (FF)   0         0      38,405
-main6a   f4f220f      global route, trim     -7.6        -7.6         -57.6       0         none   38,396
-main6a   f4f220f      global route, hold     -143.8      not kept     +5.1        not kept  none   38,396
-main6a   f4f220f      global route, close    -619.7      -11,788      -100.3      not kept  none   38,396
-main6    5a6a955      global route, trim     -37.1       -2,587       -46.9       0         none   38,396
-main6    5a6a955      global route, hold     -91.4       not kept     +4.9        not kept  none   38,396
-main6    5a6a955      global route, close    +10.4       0            +5.3        not kept  none   38,396
-=======  ===========  =====================  ==========  ===========  ==========  ========  =====  ============
+========  ===========  =====================  ==========  ===========  ==========  ========  =====  ============
+Run       Commit       Stage reached          WNS (ps)    TNS (ps)     Hold (ps)   Overflow  DRC    Area (um2)
+========  ===========  =====================  ==========  ===========  ==========  ========  =====  ============
+e64       (none)       global route estimate  not kept    not kept     not run     0         none   45,213
+e32       79a396b      global route estimate  -156.8      -5,978       not run     0         none   38,724
+e32_nt    79a396b      placement              -286.4      -93,688      not run     not run   none   38,724
+main      04adc63      global route estimate  +12.0       0            not run     0         none   38,405
+main2     c944879      global route estimate  +20.1       0            not run     0         none   38,434
+cts8      (none)       clock tree, repair     +20.0       0            -55.9       not run   none   38,405
+cts_mn2   22811fd      clock tree, repair     +4.7        0            -50.1       not run   none   38,434
+cts_gate  b4d76e7      clock tree, repair     +11.6       0            -19.2       not run   none   38,434
+main3     77098fd      global route, repair   -29.0       -239         -31.3 (FF)  0         none   38,434
+main3     47ac90b      sign-off, routed       -24.9       -35.9        -40.9 (FF)  0         0      38,434
+main4     a3a977d      global route, trim     -2.3        -2.25        -45.3       0         none   38,434
+main4     a3a977d      global route, hold     -32.4       -78.6        +4.8 (FF)   0         none   38,434
+main4     a3a977d      sign-off, routed       -44.5       -822         -16.5 (FF)  0         0      38,434
+main5     2795fc0      global route, trim     -25.2       -387         -54.1       0         none   38,405
+main5     2795fc0      global route, hold     -58.3       -670         +5.2        0         none   38,405
+main5     2795fc0      detailed route         -118.8      -3,388       +4.7        0         0      38,405
+main5     1ffea96      ECO, flavour swaps     +5.8        0            -4.3 (FF)   0         0      38,405
+main6a    f4f220f      global route, trim     -7.6        -7.6         -57.6       0         none   38,396
+main6a    f4f220f      global route, hold     -143.8      not kept     +5.1        not kept  none   38,396
+main6a    f4f220f      global route, close    -619.7      -11,788      -100.3      not kept  none   38,396
+main6     5a6a955      global route, trim     -37.1       -2,587       -46.9       0         none   38,396
+main6     5a6a955      global route, hold     -91.4       not kept     +4.9        not kept  none   38,396
+main6     5a6a955      global route, close    +10.4       0            +5.3        not kept  none   38,396
+========  ===========  =====================  ==========  ===========  ==========  ========  =====  ============
 
 Runs e64, e32 and e32_nt were made while the flow scripts were being
 written and before they were committed, so the commit given is the one

@@ -218,7 +218,7 @@ slack         setup -24.9 ps at SS func (4 endpoints: ``enc_type`` into
               ``u_ingress.config_valid_reg`` behind nine hold buffers of the
               tree stage); hold -9.6 ps at SS, -29.0 ps at TT and -40.9 ps
               at FF (190 endpoints), the same in func and shift
-clocks         port skew 54.9 ps against 44.4 ps at clk_core (5 of 516 port
+clocks        port skew 54.9 ps against 44.4 ps at clk_core (5 of 516 port
               registers); clock slew 266 ps against 60 ps at TT on 1,327
               frame-buffer register clock pins
 electrical    slew over 320 ps on 242 pins at SS (schedule table, worst
@@ -585,8 +585,8 @@ step copied 12 trunk buffers (13 copies) and the trim added 668 buffers.
 Leaf means at SS on the global routes (FLW-0063):
 
 =================  ======  =============  ======  ======  =======
-Target             Leaves  Before trim    After trim
-                           mean (range)   Mean    Lowest  Highest
+Target             Leaves  Before trim    After   After   After
+                           mean (range)   mean    lowest  highest
 =================  ======  =============  ======  ======  =======
 clk_core 350       212     328.0          358.7   340.3   374.3
                            (313.9-355.6)
