@@ -75,10 +75,13 @@ select -assert-none t:\$dlatch t:\$adlatch t:\$dlatchsr t:\$_DLATCH*
 
 # A register whose wire carries the keep attribute is a deliberate copy
 # (the per-bank read set of the frame buffer): its flop is kept too, or
-# opt_merge folds the copies back into one register.
+# opt_merge folds the copies back into one register. The wires then lose
+# the attribute, since a kept wire holds an inverter with no load once
+# the flop is mapped to its QN form (six of them in run main6).
 yosys proc
 setattr -set keep 1 w:* a:keep %i %ci1:+\$dff\[Q\] t:\$dff %i
 select -assert-min 6 t:\$dff a:keep %i
+setattr -unset keep w:* a:keep %i
 
 # ----------------------------------------------------------------------
 # Generic synthesis by module
