@@ -809,3 +809,40 @@ clk_quarter 420    582     432.1   407.3   446.2
 
 The quarter tree's latest leaf came in from 458.1 ps (run main5) to
 446.2 ps, and the hand-off group's from 421.9 to 414.7 ps.
+
+16. Run main6, detailed routing and the flavour-swap ECO
+========================================================
+
+Detailed routing of run main6 started from grt_close.odb at 12 threads
+and ended with no violation after 33 passes in 5,456 s (run main5: 30
+passes in 15,492 s at 8 threads), with 763,943 um of wire and 1,132,985
+vias. The violation counts were 58,916, 17,135, 13,652, 4,001, 2,572 and
+then under 2,200, with one marker left from the 17th to the 32nd pass.
+The first pass met as many markers as in run main5, so the shorter run
+comes from the thread count and the faster tail, not from fewer markers.
+
+The ECO stage (flow/eco.tcl), each step a session with one corner and
+one mode on the flow's extraction of routed.odb, gave:
+
+================  =========================================================
+Step              Result on run main6's routed database
+================  =========================================================
+setup (SS)        setup -55.7 ps, total -242.8 ps before (worst
+                  ``u_splitter.mask[31]_reg``); +5.5 ps and no failing
+                  endpoint after 28 swaps to a faster flavour; 796 cells
+                  listed for the hold steps
+hold_slow (SS)    hold -9.3 ps on 34 endpoints, every one a scan input
+                  of ``u_ingress.config_words`` fed straight from the
+                  previous flop of its chain; no cell to swap
+hold_fast (FF)    hold -2.2 ps on 3 endpoints; one swap left -0.9 ps on 2
+hold_shift (FF)   -0.9 ps on 2 endpoints; no cell to swap
+hold_shift_slow   -9.3 ps on the same 34 scan inputs as at SS in func
+(SS)              mode; no cell to swap
+================  =========================================================
+
+Setup at SS lost 66 ps between the close step (+10.4 ps) and the
+extracted routes (-55.7 ps), on ``u_splitter`` paths as in run main5.
+Hold at SS lost 14.6 ps on the chain links of ``u_ingress.config_words``,
+which the close step had left at +5.3 ps. A chain link has no logic, so
+only a delay cell on the routed database (the buffer ECO, not yet in the
+flow) or a larger hold margin at SS before routing can mend it.
