@@ -186,6 +186,7 @@ ECO_SLOW_IN  := $(BUILD)/eco_setup.odb $(ECO_COMMON) constraints/func.sdc
 ECO_FAST_IN  := $(BUILD)/eco_hold_slow.odb $(ECO_COMMON) constraints/func.sdc
 ECO_SHIFT_IN := $(BUILD)/eco_hold_fast.odb $(ECO_COMMON) constraints/shift.sdc
 ECO_SHIFT_SLOW_IN := $(BUILD)/eco_hold_shift.odb $(ECO_COMMON) constraints/shift.sdc
+ECO_APPLY_IN := $(BUILD)/routed.odb $(BUILD)/eco_swaps.odb flow/eco.tcl
 # The database that the final stage starts from: eco, after the
 # flavour swaps on the routed database (flow/eco.tcl), or routed
 FINAL_FROM ?= eco
@@ -211,7 +212,8 @@ eco: $(call after,route)
 	$(call stage,eco_hold_slow,$(ECO_SLOW_IN),ECO_STEP=hold_slow $(OPENROAD) flow/eco.tcl,$(BUILD)/eco_hold_slow.odb)
 	$(call stage,eco_hold_fast,$(ECO_FAST_IN),ECO_STEP=hold_fast $(OPENROAD) flow/eco.tcl,$(BUILD)/eco_hold_fast.odb)
 	$(call stage,eco_hold_shift,$(ECO_SHIFT_IN),ECO_STEP=hold_shift SDC_FILE=constraints/shift.sdc $(OPENROAD) flow/eco.tcl,$(BUILD)/eco_hold_shift.odb)
-	$(call stage,eco_hold_shift_slow,$(ECO_SHIFT_SLOW_IN),ECO_STEP=hold_shift_slow SDC_FILE=constraints/shift.sdc $(OPENROAD) flow/eco.tcl,$(BUILD)/eco.odb)
+	$(call stage,eco_hold_shift_slow,$(ECO_SHIFT_SLOW_IN),ECO_STEP=hold_shift_slow SDC_FILE=constraints/shift.sdc $(OPENROAD) flow/eco.tcl,$(BUILD)/eco_swaps.odb)
+	$(call stage,eco_apply,$(ECO_APPLY_IN),ECO_STEP=apply $(OPENROAD) flow/eco.tcl,$(BUILD)/eco.odb)
 
 final: $(call after,$(if $(filter eco,$(FINAL_FROM)),eco,route))
 	$(call stage,final,$(FINAL_IN),FINAL_FROM=$(FINAL_FROM) $(OPENROAD) flow/final.tcl,$(BUILD)/final.odb)

@@ -19,8 +19,10 @@
 #   hold_slow   eco_setup.odb  -> eco_hold_slow.odb   SS, func
 #   hold_fast   eco_hold_slow.odb -> eco_hold_fast.odb FF, func
 #   hold_shift  eco_hold_fast.odb -> eco_hold_shift.odb FF, shift
-#   hold_shift_slow eco_hold_shift.odb -> eco.odb  SS, shift
+#   hold_shift_slow eco_hold_shift.odb -> eco_swaps.odb  SS, shift
 #                                 (both SDC_FILE=constraints/shift.sdc)
+#   apply       routed.odb and eco_swaps.odb -> eco.odb: every swap of
+#               the steps above, made on the routed database
 # The hold steps swap cells on failing hold paths to the next slower
 # flavour (SLVT to LVT to RVT), never a cell of the setup list.
 
@@ -29,12 +31,45 @@ source flow/common.tcl
 set_thread_count 4
 
 set eco_step [expr {[info exists ::env(ECO_STEP)] ? $::env(ECO_STEP) : "setup"}]
+
+# The swaps are made again on a private copy of the routed database,
+# which no tool observes. In the timing sessions the global router's
+# callbacks drop the detailed wires of every net of a swapped cell (run
+# main6: 57 nets open at sign-off's LVS, 101 without parasitics), while a
+# swap changes no pin or wire.
+if {$eco_step eq "apply"} {
+    set routed [odb::dbDatabase_create]
+    odb::read_db $routed $build_dir/routed.odb
+    set swaps [odb::dbDatabase_create]
+    odb::read_db $swaps $build_dir/eco_swaps.odb
+    set block [[$routed getChip] getBlock]
+    set count 0
+    foreach inst [[[$swaps getChip] getBlock] getInsts] {
+        set target [$block findInst [$inst getName]]
+        if {$target eq "NULL"} {
+            utl::error FLW 105 "[$inst getName] is not in routed.odb: the swap steps must add no cell."
+        }
+        set master [[$inst getMaster] getName]
+        if {[[$target getMaster] getName] eq $master} {
+            continue
+        }
+        set twin [$routed findMaster $master]
+        if {$twin eq "NULL" || [$twin getWidth] != [[$target getMaster] getWidth]} {
+            utl::error FLW 106 "[$inst getName] cannot take $master in place."
+        }
+        $target swapMaster $twin
+        incr count
+    }
+    utl::info FLW 107 "$count swaps made on the routed database."
+    odb::write_db $routed $build_dir/eco.odb
+    exit
+}
 set steps {
     setup      {routed.odb        eco_setup.odb     slow func}
     hold_slow  {eco_setup.odb     eco_hold_slow.odb slow func}
     hold_fast  {eco_hold_slow.odb eco_hold_fast.odb fast func}
     hold_shift {eco_hold_fast.odb eco_hold_shift.odb fast shift}
-    hold_shift_slow {eco_hold_shift.odb eco.odb     slow shift}
+    hold_shift_slow {eco_hold_shift.odb eco_swaps.odb slow shift}
 }
 if {![dict exists $steps $eco_step]} {
     utl::error FLW 97 "ECO_STEP must be one of [dict keys $steps], not $eco_step."

@@ -30,6 +30,24 @@ filler_placement $fillers
 global_connect
 check_placement -verbose
 
+# Each port's net carries the port's name. The output buffers of the
+# tree stage put the port on a new net named like the buffer, and the
+# netlist then gave an internal net the port's name and a net the
+# instance's name, which yosys rejected (run main6).
+foreach bterm [$block getBTerms] {
+    set net  [$bterm getNet]
+    set port [$bterm getName]
+    if {$net eq "NULL" || [$net getName] eq $port} {
+        continue
+    }
+    set inner [$block findNet $port]
+    if {$inner ne "NULL"} {
+        $inner rename "[regsub -all {[^A-Za-z0-9]} $port _]_inner"
+    }
+    $net rename $port
+    utl::info FLW 104 "Net of port $port renamed from the buffer's name."
+}
+
 set floating 0
 foreach inst [$block getInsts] {
     foreach iterm [$inst getITerms] {
