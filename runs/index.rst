@@ -48,6 +48,9 @@ main6a    f4f220f      global route, close    -619.7      -11,788      -100.3   
 main6     5a6a955      global route, trim     -37.1       -2,587       -46.9       0         none   38,396
 main6     5a6a955      global route, hold     -91.4       not kept     +4.9        not kept  none   38,396
 main6     5a6a955      global route, close    +10.4       0            +5.3        not kept  none   38,396
+main6     5a6a955      detailed route         -55.7       -242.8       -9.3        0         0      38,396
+main6     5a6a955      ECO, flavour swaps     +5.5        0            -9.3        0         0      38,396
+main6     1429c30      sign-off, routed       +5.5        0            -9.3        0         0      38,396
 ========  ===========  =====================  ==========  ===========  ==========  ========  =====  ============
 
 Runs e64, e32 and e32_nt were made while the flow scripts were being

@@ -846,3 +846,49 @@ Hold at SS lost 14.6 ps on the chain links of ``u_ingress.config_words``,
 which the close step had left at +5.3 ps. A chain link has no logic, so
 only a delay cell on the routed database (the buffer ECO, not yet in the
 flow) or a larger hold margin at SS before routing can mend it.
+
+17. Run main6, sign-off
+=======================
+
+A first full sign-off of run main6 failed on the netlist and the wires.
+Sign-off's own netlist of final.odb stopped yosys (``Failed to detect
+width for identifier \port_buffer_out_enc_ready``): the tree stage's
+output buffers put each port on a new net named like the buffer, so an
+internal net carried the port's name and a net the instance's. And 57
+nets were open (LVS and routing) and 101 had no parasitics: in the ECO's
+timing sessions the router's callbacks drop the detailed wires of every
+net of a swapped cell. The same was true of run main5's ECO, whose
+sign-off covered slack and electrical only. Commit 1429c30 makes
+the ECO's swaps again on a private copy of routed.odb, which no tool
+observes (29 swaps, every wire kept), and renames each port's net after
+its port in the final stage. The swap steps ran in a build folder of
+their own with that flow, and final, GDS and extraction were redone.
+
+``signoff run signoff/lucknow_ilv.toml --record -j 12`` on that final
+database (26 minutes) passed structure, equivalence, gate simulation,
+crossings, LVS, DRC, parasitics, power, placement, macros and the
+constraint checks. The misses:
+
+===========  ============================================================
+Check        Miss
+===========  ============================================================
+slack        hold -9.3 ps at SS (34 endpoints) and -4.3 ps at TT (9),
+             scan inputs of ``u_ingress.config_words`` fed straight from
+             the previous flop; -0.9 ps at FF (2); setup met (+5.5 ps)
+clocks       clock slew 146.9 ps against 60 at TT on 40 pins, the leaf
+             of ``u_schedule_table.g_entry[10]``; port skew met
+rtl          239 differences on ``u_derotator.captured_data`` in cycle 0
+             of the random compare; cause not traced
+ir           2.17% on VDD against 2% at a clock leaf buffer by the north
+             edge (run main4: 1.49%)
+===========  ============================================================
+
+Against run main4's sign-off, setup went from -44.5 ps to met, hold at
+FF from -16.5 ps on 28 endpoints to -0.9 ps on 2, port skew from 58.3 ps
+to met, and every electrical item passed, the scan enable of the
+half-rate gate included. The clock report on the extraction met core
+skew at SS (79.0 ps; run main4: 102.0) and every FF figure, and missed
+core to quarter at SS (84.5 ps) on the schedule-table leaf that also
+breaks the clock slew. The cell report gave 9.9% SLVT of 95,695 cells
+and 60.1% utilization. The four-state run, the scan shift and the views
+did not run on this database in this session.
