@@ -119,6 +119,9 @@ OpenROAD, OpenSTA, Verilator, Icarus Verilog, KLayout, Python 3 and the
 | `make views`, `make views-bad` | hand-off views of the final database (GDS, abstract LEF, Liberty at SS and FF, netlists with and without supply pins, SPEF, SDC of each mode), each read back by a tool that consumes it; damaged copies must be rejected |
 | `make four-state`, `make scan-shift` | four-state run after reset (in CI), scan shift and capture through every chain (about five minutes, outside CI) |
 
+CI (`.ci/run`, which runs `make ci`) passed on a fresh clone of commit
+f5c880e with an empty HOME in 1,212 s, with the machine otherwise idle.
+
 `ONLY=1` runs a target's own stages on the databases already built,
 without checking the stages before it.
 
