@@ -84,11 +84,13 @@ module ilv_frame_buffer (
     // One copy of the read set per bank: each copy steers only its own
     // bank's 64-bit select in the de-rotator and is placed with it. A
     // single register steering all 384 bits across the macro field missed
-    // setup at SS by 44.5 ps in run main4. Synthesis keeps the copies
-    // (the keep attribute; flow/synth.tcl).
+    // setup at SS by 44.5 ps in run main4. The keep attribute on the
+    // flop, not only on its wire, stops any reader of this RTL from
+    // merging the six copies into one register.
     for (genvar bank = 0; bank < 6; bank++) begin : g_read_set
         (* keep *) logic copy;
 
+        (* keep *)
         always_ff @(posedge clk_half) begin
             copy <= issue_set;
         end
