@@ -197,8 +197,8 @@ M2     rails on the cell rows    0.018       0.54
 M5     straps                    0.12        5.4
 M6     straps                    0.288       5.4
 M7     straps                    0.544       10.8
-M8     mesh                      1.6         21.6
-M9     mesh and supply pins      1.6         21.6
+M8     mesh                      1.6         10.8
+M9     mesh and supply pins      1.6         10.8
 =====  ========================  ==========  ==========
 
 Over each SRAM, M5 straps at a 2.16 um pitch cross the macro's own M4

@@ -133,3 +133,20 @@ proc net_span {block net} {
                     + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
     return [expr {double($span) / [$block getDbUnitsPerMicron]}]
 }
+
+# Layers and the share of tracks held back, set in every session that
+# routes, since the adjustments are not kept in the database.
+proc route_layers {} {
+    # Signals use M2 to M7 and clock trunks M6 and M7. The router gives
+    # the clock range to clock nets with no register or macro clock pin,
+    # so leaf nets route as signals.
+    set_routing_layers -signal M2-M7 -clock M6-M7
+
+    # A quarter of each layer's tracks is held back for detailed routing.
+    # A first pass of run main6 held 0.45, 0.40 and 0.35 on M2 to M4
+    # against the slow detailed routing of run main5. After the hold
+    # buffers that left overflow which the incremental router did not clear
+    # in 25 minutes, and rerouted with a quarter some nets came out with
+    # detours of up to 500 ps (runs/route.rst, section 14).
+    set_global_routing_layer_adjustment M2-M7 0.25
+}

@@ -525,12 +525,23 @@ if {$cts_step eq "tree"} {
                 }
             }
             set capacity [expr {int(ceil(1.25 * [llength $loads] / [llength $nets]))}]
+            # A load moves only to a driver nearer than its own. With the
+            # cap alone, the split copies of one level (named *_split1 and
+            # so on, one group here) passed a far load on: in run main6
+            # u_schedule_table.g_entry[10].masks[28]_reg, at (182.4, 32.4)
+            # um, went to a copy at (46.6, 17.0) and read 146.9 ps of clock
+            # slew at TT against 60.
             set pairs {}
             foreach iterm $loads {
                 lassign [$iterm getAvgXY] found x y
+                lassign [[[$iterm getNet] getFirstOutput] getAvgXY] found own_x own_y
+                set own [expr {abs($x - $own_x) + abs($y - $own_y)}]
                 foreach driver $drivers {
                     lassign $driver net dx dy
-                    lappend pairs [list [expr {abs($x - $dx) + abs($y - $dy)}] $iterm $net]
+                    set distance [expr {abs($x - $dx) + abs($y - $dy)}]
+                    if {$distance <= $own} {
+                        lappend pairs [list $distance $iterm $net]
+                    }
                 }
             }
             set placed [dict create]

@@ -1,14 +1,15 @@
 # ======================================================================
 # eco.tcl
-# Threshold-voltage swaps on the routed database
+# Flavour swaps and delay cells on the routed database
 # ======================================================================
 #
 # The last setup and hold misses after detailed routing are repaired by
 # swapping cells to a faster or slower flavour of the same cell. Flavours
 # share their footprint and pins, so no cell moves and no wire changes;
 # the extraction of routed.odb stays valid apart from pin capacitance.
-# A buffer-based hold ECO stopped in detailed routing on DRT-1231 (run
-# main3, runs/route.rst, section 4), and none is run here.
+# Hold misses that no swap can take (scan chain links with no cell between
+# two flops) get delay cells in the insert step, the only step that moves
+# cells and wires.
 #
 # ECO_STEP, each a session with one corner and one mode, as sign-off
 # times them:
@@ -23,8 +24,12 @@
 #                                 (both SDC_FILE=constraints/shift.sdc)
 #   apply       routed.odb and eco_swaps.odb -> eco.odb: every swap of
 #               the steps above, made on the routed database
+#   insert      eco.odb -> eco_insert.odb  SS, func: delay cells in front
+#               of the hold endpoints that the swaps left, then
+#               incremental placement and routing
 # The hold steps swap cells on failing hold paths to the next slower
-# flavour (SLVT to LVT to RVT), never a cell of the setup list.
+# flavour (SLVT to LVT to RVT), never a cell of the setup list, and list
+# the endpoints still under the insert step's target.
 
 source flow/config.tcl
 source flow/common.tcl
@@ -70,6 +75,7 @@ set steps {
     hold_fast  {eco_hold_slow.odb eco_hold_fast.odb fast func}
     hold_shift {eco_hold_fast.odb eco_hold_shift.odb fast shift}
     hold_shift_slow {eco_hold_shift.odb eco_swaps.odb slow shift}
+    insert     {eco.odb           eco_insert.odb    slow func}
 }
 if {![dict exists $steps $eco_step]} {
     utl::error FLW 97 "ECO_STEP must be one of [dict keys $steps], not $eco_step."
@@ -80,6 +86,11 @@ if {![string match *$mode.sdc $sdc_file]} {
 }
 set critical_file $reports/eco_setup_critical.txt
 set setup_margin 40.0
+
+# Hold slack that the delay cells aim for, in ps by corner. The SS target
+# leaves room for the new wires, which the insert step times only as
+# estimates.
+set hold_target [dict create slow 4.0 fast 2.0]
 
 # Parasitics of the routed database, then the SDC again so that port
 # budgets count from the register that sign-off picks, then the SPEF
@@ -95,6 +106,9 @@ set block [ord::get_db_block]
 report_corner_slack eco_${eco_step}_in [list $corner]
 report_tns
 set check [expr {$eco_step eq "setup" ? "max" : "min"}]
+if {$eco_step eq "insert"} {
+    route_layers
+}
 report_checks -path_delay $check -format end -group_path_count 12
 
 # A swap calls the global router's callbacks, which need its incremental
@@ -143,7 +157,109 @@ proc swap_to {name master} {
     $inst swapMaster [[ord::get_db] findMaster $master]
 }
 
-if {$eco_step eq "setup"} {
+if {$eco_step eq "insert"} {
+
+    # ------------------------------------------------------------------
+    # Insert: delay cells in front of the hold endpoints left
+    # ------------------------------------------------------------------
+
+    # Each endpoint needs the largest shortfall of the four hold steps,
+    # per corner. Only SS is timed here, so the FF delay of a cell is
+    # taken as 0.4 of its SS delay (BUFx2 RVT from the Liberty tables at
+    # light load reads about 0.45).
+    set needs [dict create]
+    foreach step {hold_slow hold_fast hold_shift hold_shift_slow} {
+        set path $reports/eco_hold_left_$step.txt
+        if {![file exists $path]} {
+            utl::error FLW 114 "$path is missing: run ECO_STEP=$step first."
+        }
+        set file [open $path]
+        foreach line [split [read $file] "\n"] {
+            if {$line eq "" || [string match #* $line]} {
+                continue
+            }
+            lassign $line pin slack step_corner
+            set need [expr {[dict get $hold_target $step_corner] - $slack}]
+            set key [list $pin $step_corner]
+            if {![dict exists $needs $key] || [dict get $needs $key] < $need} {
+                dict set needs $key $need
+            }
+        }
+        close $file
+    }
+    set endpoints [lsort -unique [lmap key [dict keys $needs] {lindex $key 0}]]
+    utl::info FLW 115 "[llength $endpoints] hold endpoints for delay cells."
+
+    # A delay cell may only go where SS setup has 60 ps to spare, which
+    # covers four cells.
+    set delay_cell BUFx2_ASAP7_75t_R
+    set setup_room 60.0
+    set fast_share 0.4
+    set new_cells {}
+    set touched_nets {}
+    set skipped 0
+    proc endpoint_slack {pin delay} {
+        set path_end [lindex [find_timing_paths -to [get_pins $pin] -path_delay $delay \
+                                  -group_path_count 1] 0]
+        if {$path_end eq ""} {
+            return 1e6
+        }
+        return [get_property $path_end slack]
+    }
+    foreach pin $endpoints {
+        set slow_need [expr {[dict exists $needs [list $pin slow]] ? [dict get $needs [list $pin slow]] : 0.0}]
+        set fast_need [expr {[dict exists $needs [list $pin fast]] ? [dict get $needs [list $pin fast]] : 0.0}]
+        set setup [endpoint_slack $pin max]
+        if {$setup < $setup_room} {
+            utl::warn FLW 116 [format "%s: SS setup slack %.1f ps leaves no room for a delay cell." $pin $setup]
+            incr skipped
+            continue
+        }
+        set start [endpoint_slack $pin min]
+        set added 0.0
+        set count 0
+        while {($added < $slow_need || $fast_share * $added < $fast_need) && $count < 4} {
+            set iterm [sta::sta_to_db_pin [get_pins $pin]]
+            lassign [$iterm getAvgXY] found x y
+            set name eco_hold_[llength $new_cells]
+            lappend touched_nets [[$iterm getNet] getName]
+            insert_buffer -buffer_cell $delay_cell -load_pins [get_pins $pin] \
+                -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] \
+                -buffer_name $name -net_name ${name}_net
+            lappend new_cells $name
+            lappend touched_nets ${name}_net
+            incr count
+            set added [expr {[endpoint_slack $pin min] - $start}]
+        }
+        utl::info FLW 117 [format "%s: %d delay cells, %.1f ps at SS (need %.1f at SS, %.1f at FF)." \
+                               $pin $count $added $slow_need $fast_need]
+    }
+    utl::info FLW 118 "[llength $new_cells] delay cells in front of [expr {[llength $endpoints] - $skipped}] endpoints, $skipped endpoints skipped."
+
+    # Legal places for the new cells alone: every other cell is locked
+    # around the detailed placement.
+    set held {}
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] eq "PLACED" && [string first eco_hold_ [$inst getName]] != 0} {
+            $inst setPlacementStatus LOCKED
+            lappend held $inst
+        }
+    }
+    detailed_placement
+    foreach inst $held {
+        $inst setPlacementStatus PLACED
+    }
+    check_placement
+
+    # The nets whose pins changed lose their wires and are routed again.
+    foreach name [lsort -unique $touched_nets] {
+        set net [$block findNet $name]
+        if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+
+} elseif {$eco_step eq "setup"} {
 
     # ------------------------------------------------------------------
     # Setup: faster flavours on failing paths
@@ -232,9 +348,61 @@ if {$eco_step eq "setup"} {
         }
     }
     utl::info FLW 102 "$swapped hold swaps in $eco_step."
+
+    # Endpoints left for the insert step
+    set target [dict get $hold_target $corner]
+    set file [open $reports/eco_hold_left_$eco_step.txt w]
+    puts $file "# Hold endpoints under $target ps at $corner in $mode mode after the swaps (flow/eco.tcl)"
+    foreach path_end [find_timing_paths -path_delay min -slack_max $target \
+                          -group_path_count 100000 -endpoint_path_count 1] {
+        puts $file [format "%s %.2f %s" [get_full_name [get_property $path_end endpoint]] \
+                        [get_property $path_end slack] $corner]
+    }
+    close $file
 }
 
 global_route -end_incremental
+
+if {$eco_step eq "insert"} {
+    set_thread_count 12
+
+    # The router can stop on DRT-1231 (a pin without an access point) at a
+    # register far from every new cell, whose net it reroutes around the
+    # new cells (run main6: u_schedule_table.g_entry[25].masks[78]_reg/SE).
+    # Such a net loses its wires and the routing starts again.
+    for {set attempt 1} {1} {incr attempt} {
+        utl::teeStringBegin
+        set failed [catch {
+            detailed_route \
+                -output_drc $reports/eco_route_drc.rpt \
+                -droute_end_iter 64 \
+                -verbose 1
+        } message]
+        set route_log [utl::teeStringEnd]
+        if {!$failed} {
+            break
+        }
+        set pins [regexp -all -inline {Pin (\S+) does not have access point} $route_log]
+        if {[llength $pins] == 0 || $attempt == 4} {
+            utl::error FLW 121 "The ECO's detailed routing stopped: $message"
+        }
+        foreach {line pin} $pins {
+            set split [string last / $pin]
+            set inst [$block findInst [string range $pin 0 [expr {$split - 1}]]]
+            set net [[$inst findITerm [string range $pin [expr {$split + 1}] end]] getNet]
+            utl::warn FLW 122 "Attempt $attempt: $pin has no access point, [$net getName] is routed again."
+            if {[$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+            }
+        }
+    }
+    set violations [detailed_route_num_drvs]
+    utl::info FLW 119 "The ECO's detailed routing left $violations violations."
+    if {$violations > 0 || ![design_is_routed]} {
+        utl::error FLW 120 "The ECO's detailed routing is not clean."
+    }
+}
+
 report_corner_slack eco_${eco_step}_out [list $corner]
 report_tns
 report_checks -path_delay $check -format end -group_path_count 12

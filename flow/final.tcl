@@ -7,11 +7,11 @@ source flow/config.tcl
 source flow/common.tcl
 set_thread_count $threads
 
-# FINAL_FROM names the database: eco (the default, after the flavour
-# swaps of flow/eco.tcl) or routed.
-set from [expr {[info exists ::env(FINAL_FROM)] ? $::env(FINAL_FROM) : "eco"}]
-if {$from ni {routed eco}} {
-    utl::error FLW 94 "FINAL_FROM must be routed or eco, not $from."
+# FINAL_FROM names the database: eco_insert (the default, after the
+# swaps and delay cells of flow/eco.tcl), eco (swaps only) or routed.
+set from [expr {[info exists ::env(FINAL_FROM)] ? $::env(FINAL_FROM) : "eco_insert"}]
+if {$from ni {routed eco eco_insert}} {
+    utl::error FLW 94 "FINAL_FROM must be routed, eco or eco_insert, not $from."
 }
 read_db $build_dir/$from.odb
 set block [ord::get_db_block]
