@@ -24,9 +24,10 @@
 #                                 (both SDC_FILE=constraints/shift.sdc)
 #   apply       routed.odb and eco_swaps.odb -> eco.odb: every swap of
 #               the steps above, made on the routed database
-#   insert      eco.odb -> eco_insert.odb  SS, func: delay cells in front
-#               of the hold endpoints that the swaps left, then
-#               incremental placement and routing
+#   insert      eco.odb -> eco_placed.odb  SS, func: delay cells in front
+#               of the hold endpoints that the swaps left, placed with
+#               every other cell locked; their nets lose their wires
+#   reroute     eco_placed.odb -> eco_insert.odb: detailed routing
 # The hold steps swap cells on failing hold paths to the next slower
 # flavour (SLVT to LVT to RVT), never a cell of the setup list, and list
 # the endpoints still under the insert step's target.
@@ -69,13 +70,65 @@ if {$eco_step eq "apply"} {
     odb::write_db $routed $build_dir/eco.odb
     exit
 }
+# The reroute step needs no timing: it routes the nets that the insert
+# step left without wires.
+if {$eco_step eq "reroute"} {
+    set_thread_count 12
+    read_db $build_dir/eco_placed.odb
+    set block [ord::get_db_block]
+    route_layers
+    if {[design_is_routed]} {
+        utl::info FLW 123 "No net lacks its wires: the ECO has nothing to route."
+        write_db $build_dir/eco_insert.odb
+        exit
+    }
+
+    # The router can stop on DRT-1231 (a pin without an access point) at a
+    # register far from every new cell, whose net it reroutes around the
+    # new cells (run main6: u_schedule_table.g_entry[25].masks[78]_reg/SE).
+    # Such a net loses its wires and the routing starts again.
+    for {set attempt 1} {1} {incr attempt} {
+        utl::teeStringBegin
+        set failed [catch {
+            detailed_route \
+                -output_drc $reports/eco_route_drc.rpt \
+                -droute_end_iter 64 \
+                -verbose 1
+        } message]
+        set route_log [utl::teeStringEnd]
+        if {!$failed} {
+            break
+        }
+        set pins [regexp -all -inline {Pin (\S+) does not have access point} $route_log]
+        if {[llength $pins] == 0 || $attempt == 4} {
+            utl::error FLW 121 "The ECO's detailed routing stopped: $message"
+        }
+        foreach {line pin} $pins {
+            set split [string last / $pin]
+            set inst [$block findInst [string range $pin 0 [expr {$split - 1}]]]
+            set net [[$inst findITerm [string range $pin [expr {$split + 1}] end]] getNet]
+            utl::warn FLW 122 "Attempt $attempt: $pin has no access point, [$net getName] is routed again."
+            if {[$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+            }
+        }
+    }
+    set violations [detailed_route_num_drvs]
+    utl::info FLW 119 "The ECO's detailed routing left $violations violations."
+    if {$violations > 0 || ![design_is_routed]} {
+        write_db $build_dir/eco_insert_failed.odb
+        utl::error FLW 120 "The ECO's detailed routing is not clean (eco_insert_failed.odb)."
+    }
+    write_db $build_dir/eco_insert.odb
+    exit
+}
 set steps {
     setup      {routed.odb        eco_setup.odb     slow func}
     hold_slow  {eco_setup.odb     eco_hold_slow.odb slow func}
     hold_fast  {eco_hold_slow.odb eco_hold_fast.odb fast func}
     hold_shift {eco_hold_fast.odb eco_hold_shift.odb fast shift}
     hold_shift_slow {eco_hold_shift.odb eco_swaps.odb slow shift}
-    insert     {eco.odb           eco_insert.odb    slow func}
+    insert     {eco.odb           eco_placed.odb    slow func}
 }
 if {![dict exists $steps $eco_step]} {
     utl::error FLW 97 "ECO_STEP must be one of [dict keys $steps], not $eco_step."
@@ -87,9 +140,9 @@ if {![string match *$mode.sdc $sdc_file]} {
 set critical_file $reports/eco_setup_critical.txt
 set setup_margin 40.0
 
-# Hold slack that the delay cells aim for, in ps by corner. The SS target
-# leaves room for the new wires, which the insert step times only as
-# estimates.
+# Hold slack that the swaps and delay cells aim for, in ps by corner.
+# Sign-off also times TT, which no step here loads, and read 4.3 ps of
+# hold miss there against 9.3 at SS in run main6.
 set hold_target [dict create slow 4.0 fast 2.0]
 
 # Parasitics of the routed database, then the SDC again so that port
@@ -134,9 +187,20 @@ proc twin {master step} {
 }
 
 # Cells on the data part of a path: every instance whose output pin the
-# path passes, the launching register excepted.
-proc path_cells {path_end} {
+# path passes, with the launching register where with_launch is set. A
+# scan chain link has no other cell, and a slower flavour of its
+# launching register is its only swap.
+proc path_cells {path_end {with_launch 0}} {
     set cells {}
+    if {$with_launch} {
+        set start [get_property $path_end startpoint]
+        if {![catch {get_cells -of_objects $start} launch] && [llength $launch] > 0} {
+            set inst [sta::sta_to_db_inst $launch]
+            if {[[$inst getMaster] isSequential] && ![[$inst getMaster] isBlock]} {
+                lappend cells [$inst getName]
+            }
+        }
+    }
     set points [get_property $path_end points]
     foreach point [lrange $points 1 end] {
         set pin [get_property $point pin]
@@ -285,7 +349,7 @@ if {$eco_step eq "insert"} {
     set critical [dict create]
     foreach path_end [find_timing_paths -path_delay max -slack_max $setup_margin \
                           -group_path_count 100000 -endpoint_path_count 4] {
-        foreach cell [path_cells $path_end] {
+        foreach cell [path_cells $path_end 1] {
             dict set critical $cell 1
         }
     }
@@ -315,18 +379,19 @@ if {$eco_step eq "insert"} {
     }
     close $file
 
-    # Each round swaps every free cell of each failing path one flavour
-    # slower, then times again.
+    # Each round swaps every free cell of each path under the target one
+    # flavour slower, then times again.
+    set target [dict get $hold_target $corner]
     set swapped 0
     for {set round 1} {$round <= 4} {incr round} {
-        set path_ends [find_timing_paths -path_delay min -slack_max 0.0 \
+        set path_ends [find_timing_paths -path_delay min -slack_max $target \
                            -group_path_count 100000 -endpoint_path_count 1]
         if {[llength $path_ends] == 0} {
             break
         }
         set round_cells [dict create]
         foreach path_end $path_ends {
-            foreach cell [path_cells $path_end] {
+            foreach cell [path_cells $path_end 1] {
                 if {![dict exists $critical $cell]} {
                     dict set round_cells $cell 1
                 }
@@ -341,7 +406,7 @@ if {$eco_step eq "insert"} {
                 incr count
             }
         }
-        utl::info FLW 101 "Round $round: [llength $path_ends] failing hold endpoints, $count cells one flavour slower."
+        utl::info FLW 101 "Round $round: [llength $path_ends] hold endpoints under $target ps, $count cells one flavour slower."
         incr swapped $count
         if {$count == 0} {
             break
@@ -349,11 +414,10 @@ if {$eco_step eq "insert"} {
     }
     utl::info FLW 102 "$swapped hold swaps in $eco_step."
 
-    # Endpoints left for the insert step
-    set target [dict get $hold_target $corner]
+    # Endpoints left for the insert step: those still failing
     set file [open $reports/eco_hold_left_$eco_step.txt w]
-    puts $file "# Hold endpoints under $target ps at $corner in $mode mode after the swaps (flow/eco.tcl)"
-    foreach path_end [find_timing_paths -path_delay min -slack_max $target \
+    puts $file "# Hold endpoints failing at $corner in $mode mode after the swaps (flow/eco.tcl)"
+    foreach path_end [find_timing_paths -path_delay min -slack_max 0.0 \
                           -group_path_count 100000 -endpoint_path_count 1] {
         puts $file [format "%s %.2f %s" [get_full_name [get_property $path_end endpoint]] \
                         [get_property $path_end slack] $corner]
@@ -362,46 +426,6 @@ if {$eco_step eq "insert"} {
 }
 
 global_route -end_incremental
-
-if {$eco_step eq "insert"} {
-    set_thread_count 12
-
-    # The router can stop on DRT-1231 (a pin without an access point) at a
-    # register far from every new cell, whose net it reroutes around the
-    # new cells (run main6: u_schedule_table.g_entry[25].masks[78]_reg/SE).
-    # Such a net loses its wires and the routing starts again.
-    for {set attempt 1} {1} {incr attempt} {
-        utl::teeStringBegin
-        set failed [catch {
-            detailed_route \
-                -output_drc $reports/eco_route_drc.rpt \
-                -droute_end_iter 64 \
-                -verbose 1
-        } message]
-        set route_log [utl::teeStringEnd]
-        if {!$failed} {
-            break
-        }
-        set pins [regexp -all -inline {Pin (\S+) does not have access point} $route_log]
-        if {[llength $pins] == 0 || $attempt == 4} {
-            utl::error FLW 121 "The ECO's detailed routing stopped: $message"
-        }
-        foreach {line pin} $pins {
-            set split [string last / $pin]
-            set inst [$block findInst [string range $pin 0 [expr {$split - 1}]]]
-            set net [[$inst findITerm [string range $pin [expr {$split + 1}] end]] getNet]
-            utl::warn FLW 122 "Attempt $attempt: $pin has no access point, [$net getName] is routed again."
-            if {[$net getWire] ne "NULL"} {
-                odb::dbWire_destroy [$net getWire]
-            }
-        }
-    }
-    set violations [detailed_route_num_drvs]
-    utl::info FLW 119 "The ECO's detailed routing left $violations violations."
-    if {$violations > 0 || ![design_is_routed]} {
-        utl::error FLW 120 "The ECO's detailed routing is not clean."
-    }
-}
 
 report_corner_slack eco_${eco_step}_out [list $corner]
 report_tns
