@@ -193,12 +193,12 @@ proc twin {master step} {
 proc path_cells {path_end {with_launch 0}} {
     set cells {}
     if {$with_launch} {
+        # An input port starts a path with no launching register.
         set start [get_property $path_end startpoint]
-        if {![catch {get_cells -of_objects $start} launch] && [llength $launch] > 0} {
-            set inst [sta::sta_to_db_inst $launch]
-            if {[[$inst getMaster] isSequential] && ![[$inst getMaster] isBlock]} {
-                lappend cells [$inst getName]
-            }
+        if {![catch {sta::sta_to_db_inst [get_cells -of_objects $start]} inst]
+            && $inst ne "NULL"
+            && [[$inst getMaster] isSequential] && ![[$inst getMaster] isBlock]} {
+            lappend cells [$inst getName]
         }
     }
     set points [get_property $path_end points]
@@ -207,7 +207,10 @@ proc path_cells {path_end {with_launch 0}} {
         if {[get_property $pin direction] ne "output"} {
             continue
         }
-        set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+        # An output port ends a path with no cell of its own.
+        if {[catch {sta::sta_to_db_inst [get_cells -of_objects $pin]} inst] || $inst eq "NULL"} {
+            continue
+        }
         if {[[$inst getMaster] isSequential] || [[$inst getMaster] isBlock]} {
             continue
         }
