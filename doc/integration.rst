@@ -15,7 +15,7 @@ ASAP7 block with twelve fakeram_256x64 SRAMs inside. Each ``clk_core``
 cycle at 1.125 GHz it takes one 192-bit word from the FEC encoder and
 delivers 16 PCS-64QAM symbols to the symbol mapper. The top places eight
 slices and balances their clock trees. The outline is a rectangle 1.2
-wide to 1 high with a 2.16 um margin around the core. Run main5's die is
+wide to 1 high with a 2.16 um margin around the core. Run main7's die is
 214.542 x 179.010 um (38,405 um2), against a goal of at most 38,435 um2.
 
 The function is given in the specification, and the ports, packets and
@@ -66,23 +66,24 @@ from their mean clock arrival, so the top balances every slice and its
 neighbours to the core figure. The next table gives the targets and the
 latest measured means, in ps.
 
-=============  ===========  ===========  ===========
-Domain         Target (SS)  SS, main5    FF, main4
-=============  ===========  ===========  ===========
-clk_core       350          358.3        222.0
-clk_half       420          409.9        242.9
-clk_quarter    420          429.4        259.0
-=============  ===========  ===========  ===========
+=============  ===========  ===========  ===========  ===========
+Domain         Target (SS)  SS           TT           FF
+=============  ===========  ===========  ===========  ===========
+clk_core       350          352.3        265.5        216.8
+clk_half       420          421.5        315.7        254.2
+clk_quarter    420          436.8        318.6        252.2
+scan_clk       (none)       420.1        311.0        249.3
+=============  ===========  ===========  ===========  ===========
 
-The SS figures are from run main5, clock report on the extracted
-database (runs/route.rst, section 13). The run records give no FF means
-for run main5, so the FF figures are from run main4, clock report on the
-extracted database (runs/route.rst, section 10). No TT figure and no
-insertion figure for ``scan_clk`` are recorded.
+The SS and FF figures of the three functional clocks are run main7's
+clock report on the extracted database (doc/clock_report.rst). The TT
+figures and those of ``scan_clk`` are the mean clock arrivals of run
+main7's sign-off at the register clock pins (runs/signoff.csv).
 
 Sign-off holds every port register within 44.4 ps of its domain's mean
-arrival. Run main4 missed this at SS (58.3 ps on 18 of 516 port
-registers, TT and FF met), and run main5 has not been judged on it yet.
+arrival. Run main7 missed this at SS (51.3 ps on 3 of 518 port
+registers, which hang on a leaf of the hand-off net) and met it at TT
+and FF.
 
 The root multiplexer selects ``scan_clk`` while ``scan_mode`` and
 ``scan_en`` are both 1, and ``clk_core`` otherwise. For scan capture the
@@ -133,7 +134,7 @@ and have no budget.
 
 Every data input enters the block through a buffer of its own, and every
 output whose net meets logic inside the block leaves through a buffer.
-Run main5 passed sign-off's port buffer items.
+Run main7 passed sign-off's port buffer items.
 
 5. Resets
 =========
@@ -173,7 +174,7 @@ The twelve SRAMs stand in four columns of three in the middle of the
 die. The gap between the second and third columns holds a 20 x 20 um
 keep-out for the process and thermal monitor. Its centre lies at 55% of
 the die width from the west edge and 60% of the die height from the
-south edge, which is about (118.0, 107.4) um on run main5's outline.
+south edge, which is about (118.0, 107.4) um on run main7's outline.
 
 The keep-out is a placement blockage with routing obstructions on M1,
 M2, M3 and M4. The standard-cell rows are cut around it with a 2 um
@@ -205,9 +206,9 @@ Over each SRAM, M5 straps at a 2.16 um pitch cross the macro's own M4
 rails and meet the core M6 straps, with a 2 um halo.
 
 The static drop inside the block is limited to 2% of each rail, counting
-1.5 mW for each SRAM while it is accessed. Run main4's sign-off read
-1.49% on VDD and 1.42% on VSS. The top's own drop to the M9 pins comes
-on top of this share. Run main4 drew 70.4 mW at TT on the workload.
+1.5 mW for each SRAM while it is accessed. Run main7's sign-off read
+1.14% on VDD and 1.11% on VSS. The top's own drop to the M9 pins comes
+on top of this share. Run main7 drew 71.0 mW at TT on the workload.
 
 8. Test
 =======
@@ -233,9 +234,9 @@ Chains          Domain        Count   Flops   Length
 ==============  ============  ======  ======  ============
 
 The scan flops (SDFHx1) have an inverting output only, so the data
-inverts at every flop of a chain. In run main4 the scan shift on the
-routed netlist flushed 32 of 32 chains (15,095 flops, lengths 419 to
-477), and its capture changed 2,908 flops with none unknown.
+inverts at every flop of a chain. In run main7 the scan shift on the
+routed netlist flushed 32 of 32 chains (15,100 flops, lengths 422 to
+477), and its capture changed 3,234 flops with none unknown.
 
 9. SRAM model
 =============

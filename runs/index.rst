@@ -20,7 +20,9 @@ sessions of the trim and of the detail step, before detailed routing,
 and from the ECO sessions on the extraction of the routed database
 (flow/eco.tcl of commit 1ffea96). Run main6a, the first pass of run
 main6, was stopped at global routing (route.rst, section 14); its area
-is the die of run main6 (214.812 x 178.740 um).
+is the die of run main6 (214.812 x 178.740 um). Run main7 starts from a
+new synthesis with the fixes of route.rst, section 18, and its die is
+214.542 x 179.010 um.
 
 ========  ===========  =====================  ==========  ===========  ==========  ========  =====  ============
 Run       Commit       Stage reached          WNS (ps)    TNS (ps)     Hold (ps)   Overflow  DRC    Area (um2)
@@ -51,6 +53,12 @@ main6     5a6a955      global route, close    +10.4       0            +5.3     
 main6     5a6a955      detailed route         -55.7       -242.8       -9.3        0         0      38,396
 main6     5a6a955      ECO, flavour swaps     +5.5        0            -9.3        0         0      38,396
 main6     1429c30      sign-off, routed       +5.5        0            -9.3        0         0      38,396
+main7     4ed8acf      global route, trim     +0.9        0            -41.1       not kept  none   38,405
+main7     4ed8acf      global route, hold     -46.4       -1,753       +5.2        not kept  none   38,405
+main7     4ed8acf      global route, close    +0.8        0            +5.3        not kept  none   38,405
+main7     4ed8acf      detailed route         -26.6       -480.2       -4.4        0         0      38,405
+main7     074a286      ECO, flavour swaps     +7.4        0            +4.1        0         0      38,405
+main7     074a286      sign-off, routed       +2.8        0            +4.1        0         0      38,405
 ========  ===========  =====================  ==========  ===========  ==========  ========  =====  ============
 
 Runs e64, e32 and e32_nt were made while the flow scripts were being
