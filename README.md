@@ -24,8 +24,9 @@ of commit a47840a, flow of commit 4ed8acf up to detailed routing and of
 commit 074a286 for the ECO and final stages, with signoff/pending as in
 the commit that records it. Its `signoff run` passed 27 checks and failed
 clocks alone (antenna, frozen, rebuilt, levels, faults and record are not
-applicable); with the clocks row of signoff/pending the verdict is
-SIGNOFF OPEN. The project's own scripts passed, except the clock report
+applicable). A second `signoff run` with the clocks row of
+signoff/pending as committed in f2e39c3 gave SIGNOFF OPEN: 28 checks
+pass, the record check included, and clocks is open. The project's own scripts passed, except the clock report
 (runs/route.rst, sections 18 to 20).
 
 Against run main6, the random RTL compare now passes (the read-set
