@@ -179,6 +179,18 @@ proc add_trim_buffer {branch buffer} {
 # a round, since its delay depends on their load. A branch of mode
 # "driver" is found again after a round by its sinks, whose net is then
 # the trim buffer's and keeps mode "driver".
+# The allowance is a number of ps for every branch, or a dict from
+# "clock target" to the ps for that group, with a "default" entry.
+proc trim_goal {allowance clock target} {
+    if {[string is double -strict $allowance]} {
+        return [expr {$target + $allowance}]
+    }
+    if {[dict exists $allowance "$clock $target"]} {
+        return [expr {$target + [dict get $allowance "$clock $target"]}]
+    }
+    return [expr {$target + [dict get $allowance default]}]
+}
+
 proc trim_branches {branches buffer steps rounds allowance refresh} {
     set total 0
     for {set round 1} {$round <= $rounds} {incr round} {
@@ -187,15 +199,16 @@ proc trim_branches {branches buffer steps rounds allowance refresh} {
             lassign $branch clock target mode sinks name
             set mean [branch_mean $branch slow]
             set step [dict get $steps $mode]
-            set count [expr {max(int(round(($target + $allowance - $mean) / $step)), 0)}]
+            set goal [trim_goal $allowance $clock $target]
+            set count [expr {max(int(round(($goal - $mean) / $step)), 0)}]
             if {$mode eq "sinks"} {
                 set count [expr {min($count, 1)}]
             }
             if {$count == 0} {
                 continue
             }
-            utl::info FLW 62 [format "Round %d %-12s %-60s mean %6.1f ps, target %3d, %d buffers" \
-                $round $clock $name $mean [expr {$target + $allowance}] $count]
+            utl::info FLW 62 [format "Round %d %-12s %-60s mean %6.1f ps, goal %5.1f, %d buffers" \
+                $round $clock $name $mean $goal $count]
             for {set index 0} {$index < $count} {incr index} {
                 add_trim_buffer $branch $buffer
                 incr inserted
@@ -308,4 +321,129 @@ proc split_trunks {block max_loads max_span} {
         incr splits
     }
     utl::info FLW 79 "$splits trunk nets split, $copies trunk buffer copies."
+}
+
+# ----------------------------------------------------------------------
+# Fine trim
+# ----------------------------------------------------------------------
+
+# A trim buffer adds about 28 ps, so the coarse rounds leave each branch
+# anywhere within 14 ps of its goal. In run main7 the leaves of one group
+# then fell into two bands about 25 ps apart (clknet_leaf_1_clock_root_regs
+# at 331 to 336 ps at SS, its copy _split1, one trim buffer more, at 357 to
+# 360), which took 25 of the 98.1 ps of core skew. Here the leaf buffer
+# and up to two trim buffers straight in front of it change flavour,
+# which keeps their footprint and pins, so that the global routes stand.
+# The steps are the Liberty delays at SS against the LVT cell, for a 30 ps
+# input slew into 25 fF at a leaf buffer and into 2.3 fF (a leaf buffer's
+# input) at a trim buffer.
+set fine_trim_steps {
+    leaf {SL -6.0 R 9.5}
+    trim {SL -5.3 R 8.9}
+}
+# A leaf buffer with more sinks than this keeps its flavour when the
+# slower one would serve: the RVT cell's output slew is about 15% more.
+set fine_trim_slow_leaf_sinks 20
+
+# Trim buffers straight in front of a leaf buffer, nearest first
+proc trim_chain {leaf} {
+    set chain {}
+    set inst $leaf
+    while {1} {
+        set net [[$inst findITerm A] getNet]
+        if {$net eq "NULL" || [llength [net_loads $net]] != 1} {
+            break
+        }
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} {
+            break
+        }
+        set inst [$driver getInst]
+        if {![string match clock_*trim_* [$inst getName]]} {
+            break
+        }
+        lappend chain $inst
+    }
+    return $chain
+}
+
+# Choices of flavour for one cell: {tag step} pairs, LVT (no step) first
+proc flavour_choices {inst steps allow_slow} {
+    set choices {{L 0.0}}
+    if {![string match *_ASAP7_75t_L [[$inst getMaster] getName]]} {
+        return $choices
+    }
+    dict for {tag step} $steps {
+        if {$step > 0 && !$allow_slow} {
+            continue
+        }
+        lappend choices [list $tag $step]
+    }
+    return $choices
+}
+
+# allowance as for trim_branches
+proc fine_trim {branches allowance} {
+    set db [ord::get_db]
+    set swaps 0
+    set branches_changed 0
+    foreach branch $branches {
+        lassign $branch clock target mode sinks name
+        if {$mode ne "driver"} {
+            continue
+        }
+        set rest [expr {[trim_goal $allowance $clock $target] - [branch_mean $branch slow]}]
+        if {abs($rest) < 2.5} {
+            continue
+        }
+        set leaf [[[[lindex $sinks 0] getNet] getFirstOutput] getInst]
+        set cells [list $leaf]
+        set options [list [flavour_choices $leaf [dict get $::fine_trim_steps leaf] \
+            [expr {[llength $sinks] <= $::fine_trim_slow_leaf_sinks}]]]
+        foreach inst [lrange [trim_chain $leaf] 0 1] {
+            lappend cells $inst
+            lappend options [flavour_choices $inst [dict get $::fine_trim_steps trim] 1]
+        }
+        # Every combination; the one nearest the goal, with fewest swaps
+        set combos {{{} 0.0 0}}
+        foreach choices $options {
+            set next {}
+            foreach combo $combos {
+                lassign $combo tags total count
+                foreach choice $choices {
+                    lassign $choice tag step
+                    lappend next [list [concat $tags [list $tag]] [expr {$total + $step}] \
+                        [expr {$count + ($tag ne "L")}]]
+                }
+            }
+            set combos $next
+        }
+        set best [lindex $combos 0]
+        foreach combo $combos {
+            lassign $combo tags total count
+            set error [expr {abs($rest - $total)}]
+            set best_error [expr {abs($rest - [lindex $best 1])}]
+            if {$error < $best_error - 0.5 || ($error < $best_error + 0.5 && $count < [lindex $best 2])} {
+                set best $combo
+            }
+        }
+        lassign $best tags total count
+        if {$count == 0} {
+            continue
+        }
+        foreach inst $cells tag $tags {
+            if {$tag eq "L"} {
+                continue
+            }
+            set master [$db findMaster [regsub {_L$} [[$inst getMaster] getName] _$tag]]
+            if {$master eq "NULL"} {
+                continue
+            }
+            $inst swapMaster $master
+            incr swaps
+        }
+        incr branches_changed
+    }
+    utl::info FLW 98 "Fine trim: $swaps cells on $branches_changed leaves change flavour."
+    return $swaps
 }

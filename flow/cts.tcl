@@ -93,6 +93,13 @@ set insertion_target {clk_core 350 clk_half 410 clk_quarter 420}
 # time in hold, and paths out of it in setup.
 set handoff_target 385
 
+# Port registers among them get 380 ps: sign-off holds a port register
+# within 44.4 ps of its domain's mean at every corner, and the clock
+# report holds each crossing within 80 ps. In run main7 the quarter
+# registers that launch into them reached 444 ps at SS, and the core
+# mean was 352.3 ps (a port register then passes up to 396.7).
+set port_handoff_target 380
+
 # ----------------------------------------------------------------------
 # Branch helpers
 # ----------------------------------------------------------------------
@@ -205,31 +212,54 @@ if {$cts_step eq "tree"} {
         }
         return $cells
     }
+    # The port registers among the hand-off registers get a tree of their
+    # own, with a target between the core's and the hand-off group's. On
+    # the core target, u_response.handoff_last_reg read 91.7 ps early
+    # against its clk_quarter launch at SS (run main7, clock report,
+    # against 80); in the hand-off group, 3 of them read up to 51.3 ps
+    # above the core mean (sign-off's port skew, against 44.4). The names
+    # are compared as the timer spells them: the database escapes the
+    # brackets of a bus bit, and in run main7 that kept 44 of the 46 port
+    # registers of the group in it.
     set port_cells [port_registers]
     set kept {}
+    set port_handoff_pins {}
     foreach iterm $handoff_pins {
-        if {![dict exists $port_cells [[$iterm getInst] getName]]} {
+        if {[dict exists $port_cells [get_full_name [get_cells -of_objects [sta_pin $iterm]]]]} {
+            lappend port_handoff_pins $iterm
+        } else {
             lappend kept $iterm
         }
     }
-    utl::info FLW 91 "[dict size $port_cells] port registers; [expr {[llength $handoff_pins] - [llength $kept]}] of them left out of the hand-off group."
+    utl::info FLW 91 "[dict size $port_cells] port registers; [llength $port_handoff_pins] of them taken out of the hand-off group."
     set handoff_pins $kept
-    set load_pins {}
-    foreach iterm $handoff_pins {
-        lappend load_pins [sta_pin $iterm]
+
+    proc handoff_tree {pins cell name} {
+        set load_pins {}
+        foreach iterm $pins {
+            lappend load_pins [sta_pin $iterm]
+        }
+        insert_buffer -buffer_cell $cell -load_pins $load_pins -buffer_name $name -net_name $name
+        return [[lindex $pins 0] getNet]
     }
-    insert_buffer -buffer_cell $handoff_buffer_cell -load_pins $load_pins \
-        -buffer_name clock_handoff -net_name clock_handoff
-    set handoff_net    [[lindex $handoff_pins 0] getNet]
+    set handoff_net    [handoff_tree $handoff_pins $handoff_buffer_cell clock_handoff]
     set handoff_buffer [[[$handoff_net getFirstOutput] getInst] getName]
     utl::info FLW 72 "[llength $handoff_pins] hand-off registers on [$handoff_net getName], gated nets [join $handoff_gates {, }]."
+    set handoff_buffers [list $handoff_buffer]
+    set handoff_nets    [list $handoff_net $handoff_target]
+    if {[llength $port_handoff_pins] > 0} {
+        set port_handoff_net [handoff_tree $port_handoff_pins $handoff_buffer_cell clock_handoff_port]
+        lappend handoff_buffers [[[$port_handoff_net getFirstOutput] getInst] getName]
+        lappend handoff_nets $port_handoff_net $port_handoff_target
+        utl::info FLW 97 "[llength $port_handoff_pins] hand-off port registers on [$port_handoff_net getName]."
+    }
 
     # The multiplexer, the divider gates and the hand-off buffer go on the
     # first row above the clk_core pin, and are held there while the trees
     # are built. The tree builder otherwise moves them to the middle of their
     # sinks, and the pin's wire and the weak multiplexer then cost about
     # 300 ps ahead of the first buffer.
-    set root_cells [list $root_mux $half_gate $quarter_gate $handoff_buffer]
+    set root_cells [concat [list $root_mux $half_gate $quarter_gate] $handoff_buffers]
     lassign [[$block findBTerm clk_core] getFirstPinLocation] found pin_x pin_y
     if {!$found} {
         utl::error FLW 66 "clk_core has no placed pin."
@@ -262,7 +292,9 @@ if {$cts_step eq "tree"} {
     foreach name [list $half_gate $quarter_gate] {
         lappend detached $name CLK $root_net
     }
-    lappend detached $handoff_buffer A $root_net
+    foreach name $handoff_buffers {
+        lappend detached $name A $root_net
+    }
 
     # The set write gates clock most of the half sinks. Left on the half
     # tree they sit three stages below its root and reach about 485 ps, so
@@ -277,7 +309,10 @@ if {$cts_step eq "tree"} {
         [[$block findInst $name] findITerm $pin] disconnect
     }
 
-    set tree_nets [list [$root_net getName] [$handoff_net getName]]
+    set tree_nets [list [$root_net getName]]
+    foreach {net target} $handoff_nets {
+        lappend tree_nets [$net getName]
+    }
     foreach inst [$block getInsts] {
         if {[is_clock_gate $inst]} {
             lappend tree_nets [[[$inst findITerm GCLK] getNet] getName]
@@ -327,7 +362,7 @@ if {$cts_step eq "tree"} {
 
     set core_loads {}
     foreach iterm [net_loads $root_net] {
-        if {[[$iterm getInst] getName] ni [concat $dividers [list $handoff_buffer]]} {
+        if {[[$iterm getInst] getName] ni [concat $dividers $handoff_buffers]} {
             lappend core_loads $iterm
         }
     }
@@ -481,7 +516,12 @@ if {$cts_step eq "tree"} {
         utl::info FLW 77 "$splits leaves split, $copies leaf buffer copies."
     }
 
-    split_leaves $block 30 40.0
+    # Leaves of 20 sinks and 24 um at most (slabs up to 36 um): in run
+    # main7, at 30 and 40, the routed leaf of u_schedule_table.g_entry[21]
+    # (24 sinks over 21 by 12 um) ran as one chain, its sinks read 418 to
+    # 436 ps at SS along it, and its last ones 68.7 ps of clock slew at TT
+    # against 60.
+    split_leaves $block 20 24.0
     global_connect
     detailed_placement
 
@@ -623,10 +663,12 @@ if {$cts_step eq "tree"} {
     foreach name $handoff_gates {
         dict set overrides $name $handoff_target
     }
-    set branches [concat \
-        [leaf_branches clk_core    [dict get $insertion_target clk_core]    $root_net \
-            [concat $dividers [list $handoff_buffer]] $overrides] \
-        [leaf_branches clk_core    $handoff_target                          $handoff_net {} {}] \
+    set branches [leaf_branches clk_core [dict get $insertion_target clk_core] $root_net \
+        [concat $dividers $handoff_buffers] $overrides]
+    foreach {net target} $handoff_nets {
+        set branches [concat $branches [leaf_branches clk_core $target $net {} {}]]
+    }
+    set branches [concat $branches \
         [leaf_branches clk_half    [dict get $insertion_target clk_half]    [gate_output_net $block $half_gate] {} {}] \
         [leaf_branches clk_quarter [dict get $insertion_target clk_quarter] [gate_output_net $block $quarter_gate] {} {}]]
     utl::info FLW 61 "[llength $branches] leaf branches."

@@ -174,14 +174,29 @@ if {$route_step eq "global"} {
     # trunks of run main3 ran on M6 and M7 and its half tree came out 43 ps
     # early (runs/route.rst, section 7); the global routes had read 25 ps
     # of that, and detailed routing took 18 ps more. Each branch is trimmed
-    # again here to its kept target, with an allowance of 15 ps for the
-    # rest of the drift, in one round: a second incremental routing in one
-    # session stopped the next buffer insertion (EST-0104).
+    # again here to its kept target, with an allowance for the rest of the
+    # drift, in one round: a second incremental routing in one session
+    # stopped the next buffer insertion (EST-0104).
+    # The allowance is by group, from run main7's sinks at SS, global
+    # routes of the close step against the extracted final database:
+    # the core group (350) came out 16.4 ps earlier in the mean, the
+    # hand-off group (385) 9.4 ps earlier, the half group 6.9 ps later
+    # and the quarter group 2.4 ps later, where a flat 15 ps had been
+    # allowed. Each allowance aims the group's mean a little above its
+    # target; the port hand-off group (380, new) takes the hand-off
+    # group's drift.
     set trim_prefix   clock_gtrim
     set trim_count    0
     set trim_buffer   BUFx4_ASAP7_75t_L
     set trim_steps    {driver 28.0 sinks 40.0}
-    set trim_allowance 15
+    set trim_allowance {
+        "clk_core 350"    19
+        "clk_core 380"    10
+        "clk_core 385"    10
+        "clk_half 410"     0
+        "clk_quarter 420"  5
+        default           15
+    }
     # insert_buffer legalizes each new buffer, which needs the detailed
     # placer's grid: a first detailed_placement builds it.
     detailed_placement
@@ -212,6 +227,11 @@ if {$route_step eq "global"} {
 
     global_connect
     estimate_parasitics -global_routing
+    report_branch_means $branches
+
+    # Fine trim by flavour (clock_trim.tcl), on the global routes of every
+    # new buffer; the swaps keep footprints and pins.
+    fine_trim [stored_branches $block] $trim_allowance
     report_corner_slack gtrim {slow}
     report_tns
     report_branch_means $branches
