@@ -448,13 +448,20 @@ if {$cts_step eq "tree"} {
             [bisect_sinks [lrange $points $cut end] $max_sinks $max_span $max_gap]]
     }
 
-    proc split_leaves {block max_sinks max_span} {
+    # rules: {pattern max_sinks max_span} triples, the first whose pattern
+    # matches the leaf net's name applies
+    proc split_leaves {block rules} {
         set splits 0
         set copies 0
         foreach net [$block getNets] {
             set driver [$net getFirstOutput]
             if {$driver eq "NULL" || ![is_clock_buffer [$driver getInst]]} {
                 continue
+            }
+            foreach {pattern max_sinks max_span} $rules {
+                if {[string match $pattern [$net getName]]} {
+                    break
+                }
             }
             set buffer [$driver getInst]
             set sinks [net_loads $net]
@@ -516,12 +523,20 @@ if {$cts_step eq "tree"} {
         utl::info FLW 77 "$splits leaves split, $copies leaf buffer copies."
     }
 
-    # Leaves of 20 sinks and 24 um at most (slabs up to 36 um): in run
-    # main7, at 30 and 40, the routed leaf of u_schedule_table.g_entry[21]
-    # (24 sinks over 21 by 12 um) ran as one chain, its sinks read 418 to
-    # 436 ps at SS along it, and its last ones 68.7 ps of clock slew at TT
-    # against 60.
-    split_leaves $block 20 24.0
+    # Leaves behind the clock gates and on the divided trees get 20 sinks
+    # and 24 um at most (slabs up to 36 um): in run main7, at 30 and 40,
+    # the routed leaf of u_schedule_table.g_entry[21] (24 sinks over 21 by
+    # 12 um) ran as one chain, its sinks read 418 to 436 ps at SS along
+    # it, and its last ones 68.7 ps of clock slew at TT against 60; run
+    # main6's miss was on a schedule-table leaf too. The core register
+    # and hand-off trees keep 30 and 40: at 20 and 24 their copies (1,048
+    # in all) loaded the lowest trunk level, and the core leaves read 337
+    # to 467 ps at SS after the trim, against 336 to 386.
+    split_leaves $block {
+        *clock_root_regs* 30 40.0
+        *clock_handoff*   30 40.0
+        *                 20 24.0
+    }
     global_connect
     detailed_placement
 
