@@ -382,11 +382,15 @@ proc flavour_choices {inst steps allow_slow} {
     return $choices
 }
 
-# allowance as for trim_branches
+# allowance as for trim_branches. Every branch is measured before any
+# cell changes: a swap drops the parasitics of the nets on the swapped
+# cell, the trunk net above a leaf among them, and its sibling leaves
+# then read early. In the first trim of run main8, with a measurement
+# after each swap, the core leaves went from 345.0-378.7 ps to
+# 352.4-391.3 ps at SS and the latest quarter leaf from 454.5 to 475.7.
 proc fine_trim {branches allowance} {
     set db [ord::get_db]
-    set swaps 0
-    set branches_changed 0
+    set plans {}
     foreach branch $branches {
         lassign $branch clock target mode sinks name
         if {$mode ne "driver"} {
@@ -428,9 +432,13 @@ proc fine_trim {branches allowance} {
             }
         }
         lassign $best tags total count
-        if {$count == 0} {
-            continue
+        if {$count > 0} {
+            lappend plans [list $cells $tags]
         }
+    }
+    set swaps 0
+    foreach plan $plans {
+        lassign $plan cells tags
         foreach inst $cells tag $tags {
             if {$tag eq "L"} {
                 continue
@@ -442,8 +450,7 @@ proc fine_trim {branches allowance} {
             $inst swapMaster $master
             incr swaps
         }
-        incr branches_changed
     }
-    utl::info FLW 98 "Fine trim: $swaps cells on $branches_changed leaves change flavour."
+    utl::info FLW 98 "Fine trim: $swaps cells on [llength $plans] leaves change flavour."
     return $swaps
 }

@@ -232,6 +232,7 @@ if {$route_step eq "global"} {
     # Fine trim by flavour (clock_trim.tcl), on the global routes of every
     # new buffer; the swaps keep footprints and pins.
     fine_trim [stored_branches $block] $trim_allowance
+    estimate_parasitics -global_routing
     report_corner_slack gtrim {slow}
     report_tns
     report_branch_means $branches
