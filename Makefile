@@ -181,7 +181,8 @@ DRT_IN    := $(BUILD)/grt_close.odb flow/route.tcl flow/clock_trim.tcl flow/comm
              constraints/func.sdc
 ECO_SPEF_IN := $(BUILD)/routed.odb flow/extract.tcl flow/common.tcl flow/config.tcl
 ECO_COMMON := $(BUILD)/routed.spef flow/eco.tcl flow/common.tcl flow/config.tcl
-ECO_SETUP_IN := $(BUILD)/routed.odb $(ECO_COMMON) constraints/func.sdc
+ECO_CLOCK_IN := $(BUILD)/routed.odb $(ECO_COMMON) constraints/func.sdc flow/clock_trim.tcl
+ECO_SETUP_IN := $(BUILD)/eco_clock.odb $(ECO_COMMON) constraints/func.sdc
 ECO_SLOW_IN  := $(BUILD)/eco_setup.odb $(ECO_COMMON) constraints/func.sdc
 ECO_FAST_IN  := $(BUILD)/eco_hold_slow.odb $(ECO_COMMON) constraints/func.sdc
 ECO_SHIFT_IN := $(BUILD)/eco_hold_fast.odb $(ECO_COMMON) constraints/shift.sdc
@@ -212,6 +213,7 @@ route: $(call after,cts)
 # database, with its extraction, one corner and mode a session
 eco: $(call after,route)
 	$(call stage,extract_routed,$(ECO_SPEF_IN),EXTRACT_STAGE=routed $(OPENROAD) flow/extract.tcl,$(BUILD)/routed.spef)
+	$(call stage,eco_clock,$(ECO_CLOCK_IN),ECO_STEP=clock $(OPENROAD) flow/eco.tcl,$(BUILD)/eco_clock.odb)
 	$(call stage,eco_setup,$(ECO_SETUP_IN),ECO_STEP=setup $(OPENROAD) flow/eco.tcl,$(BUILD)/eco_setup.odb)
 	$(call stage,eco_hold_slow,$(ECO_SLOW_IN),ECO_STEP=hold_slow $(OPENROAD) flow/eco.tcl,$(BUILD)/eco_hold_slow.odb)
 	$(call stage,eco_hold_fast,$(ECO_FAST_IN),ECO_STEP=hold_fast $(OPENROAD) flow/eco.tcl,$(BUILD)/eco_hold_fast.odb)

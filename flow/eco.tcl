@@ -13,7 +13,10 @@
 #
 # ECO_STEP, each a session with one corner and one mode, as sign-off
 # times them:
-#   setup       routed.odb     -> eco_setup.odb  SS, func: faster flavours,
+#   clock       routed.odb     -> eco_clock.odb  SS, func: clock buffers
+#                                 of port registers far from the clk_core
+#                                 mean one flavour faster or slower
+#   setup       eco_clock.odb  -> eco_setup.odb  SS, func: faster flavours,
 #                                 5 ps in hand, on failing setup paths (repair_timing,
 #                                 move vt_swap); lists every cell on a
 #                                 path with less than 40 ps of setup slack
@@ -123,7 +126,8 @@ if {$eco_step eq "reroute"} {
     exit
 }
 set steps {
-    setup      {routed.odb        eco_setup.odb     slow func}
+    clock      {routed.odb        eco_clock.odb     slow func}
+    setup      {eco_clock.odb     eco_setup.odb     slow func}
     hold_slow  {eco_setup.odb     eco_hold_slow.odb slow func}
     hold_fast  {eco_hold_slow.odb eco_hold_fast.odb fast func}
     hold_shift {eco_hold_fast.odb eco_hold_shift.odb fast shift}
@@ -325,6 +329,141 @@ if {$eco_step eq "insert"} {
             odb::dbWire_destroy [$net getWire]
         }
     }
+
+} elseif {$eco_step eq "clock"} {
+
+    # ------------------------------------------------------------------
+    # Clock: port registers back within reach of the clk_core mean
+    # ------------------------------------------------------------------
+
+    # Sign-off holds each register on a port path within 5% of the period
+    # (44.4 ps) of its domain's mean arrival, at every corner. A port
+    # register further than port_aim from the mean at SS gets the clock
+    # buffer nearest it, among those that clock at most port_fanout pins,
+    # swapped one flavour faster (late) or slower (early), a round at a
+    # time. Run main8's global routes read u_splitter.mask[27]_reg 41 ps
+    # above the mean. On run main7's routed database this step read the
+    # figures of sign-off (518 port registers, mean 352.3 ps, worst +51.3
+    # ps) and took 3 to 4 ps a round.
+    source flow/clock_trim.tcl
+    set port_aim    36.0
+    set port_fanout 64
+
+    # The same set as the tree stage's port_registers (flow/cts.tcl):
+    # capture registers of the data inputs and launch registers of the
+    # outputs, by the timer's names.
+    proc eco_port_registers {} {
+        set cells {}
+        set data_inputs {}
+        foreach port [all_inputs] {
+            if {[get_full_name $port] ni {clk_core scan_clk scan_en scan_mode}} {
+                lappend data_inputs $port
+            }
+        }
+        foreach pin [get_fanout -from $data_inputs -endpoints_only -flat] {
+            dict set cells [get_full_name [get_cells -of_objects $pin]] 1
+        }
+        foreach pin [get_fanin -to [all_outputs] -startpoints_only -flat] {
+            if {[llength [get_ports -quiet [get_full_name $pin]]] == 0} {
+                dict set cells [get_full_name [get_cells -of_objects $pin]] 1
+            }
+        }
+        return [dict keys $cells]
+    }
+
+    # Clock pins below a clock buffer
+    proc clock_pins_below {inst} {
+        set count 0
+        set stack [list $inst]
+        while {[llength $stack] > 0} {
+            set stack [lassign $stack cell]
+            set net [[$cell findITerm Y] getNet]
+            if {$net eq "NULL"} {
+                continue
+            }
+            foreach iterm [net_loads $net] {
+                if {[is_clock_buffer [$iterm getInst]]} {
+                    lappend stack [$iterm getInst]
+                } else {
+                    incr count
+                }
+            }
+        }
+        return $count
+    }
+
+    set core_pins {}
+    foreach inst [$block getInsts] {
+        set stored [stored_target $inst]
+        if {[llength $stored] > 0 && [lindex $stored 0] eq "clk_core" && [$inst findITerm CLK] ne "NULL"} {
+            lappend core_pins [$inst findITerm CLK]
+        }
+    }
+    set ports {}
+    foreach name [eco_port_registers] {
+        set inst [sta::sta_to_db_inst [get_cells $name]]
+        set stored [stored_target $inst]
+        if {[llength $stored] > 0 && [lindex $stored 0] eq "clk_core"} {
+            lappend ports [$inst findITerm CLK]
+        }
+    }
+    if {[llength $core_pins] == 0 || [llength $ports] == 0} {
+        utl::error FLW 124 "No clk_core sink or port register keeps a clock target."
+    }
+    utl::info FLW 125 "[llength $ports] clk_core port registers among [llength $core_pins] clk_core sinks."
+
+    set clock_swaps 0
+    for {set round 1} {$round <= 8} {incr round} {
+        sta::find_timing
+        set total 0.0
+        foreach iterm $core_pins {
+            set insertion [pin_insertion [sta_pin $iterm] clk_core slow]
+            if {$insertion eq ""} {
+                utl::error FLW 128 "[[$iterm getInst] getName] has no clk_core arrival."
+            }
+            set total [expr {$total + $insertion}]
+        }
+        set mean [expr {$total / [llength $core_pins]}]
+        set worst 0.0
+        set chosen [dict create]
+        set off 0
+        foreach iterm $ports {
+            set offset [expr {[pin_insertion [sta_pin $iterm] clk_core slow] - $mean}]
+            if {abs($offset) > abs($worst)} {
+                set worst $offset
+            }
+            if {abs($offset) <= $port_aim} {
+                continue
+            }
+            incr off
+            set step [expr {$offset > 0 ? -1 : 1}]
+            set driver [[[$iterm getNet] getFirstOutput] getInst]
+            while {[is_clock_buffer $driver]} {
+                set faster [twin [[$driver getMaster] getName] $step]
+                if {$faster ne "" && [clock_pins_below $driver] <= $port_fanout} {
+                    dict set chosen [$driver getName] $faster
+                    break
+                }
+                set driver [[[$driver findITerm A] getNet] getFirstOutput]
+                if {$driver eq "NULL"} {
+                    break
+                }
+                set driver [$driver getInst]
+            }
+        }
+        utl::info FLW 126 [format "Round %d: clk_core mean %.1f ps at SS, worst port register %+.1f ps, %d beyond %.1f ps, %d buffers swapped." \
+                               $round $mean $worst $off $port_aim [dict size $chosen]]
+        if {[dict size $chosen] == 0} {
+            break
+        }
+        dict for {name master} $chosen {
+            swap_to $name $master
+        }
+        incr clock_swaps [dict size $chosen]
+        # A swap drops the parasitics of the swapped cell's nets.
+        read_spef -corner $corner $spef
+    }
+    utl::info FLW 127 "$clock_swaps clock buffer swaps for port skew."
 
 } elseif {$eco_step eq "setup"} {
 
