@@ -472,7 +472,7 @@ if {$cts_step eq "tree"} {
                     break
                 }
             }
-            if {!$flops || [llength $sinks] < 2} {
+            if {!$flops || [llength $sinks] < 1} {
                 continue
             }
             set points {}
@@ -487,6 +487,20 @@ if {$cts_step eq "tree"} {
             set span [expr {double($width + $height) / [$block getDbUnitsPerMicron]}]
             set parts [expr {max(int(ceil([llength $sinks] / double($max_sinks))), int(ceil($span / $max_span)))}]
             if {$parts < 2} {
+                # A leaf that needs no split still goes to the middle of
+                # its sinks when its buffer stands off: in run main8 the
+                # builder left clknet_2_0_0_clock_handoff_port (15
+                # registers near (205, 36) um) on a buffer at (176.5,
+                # 85.3), and the global routes read up to 127 ps of clock
+                # slew at TT there.
+                set cx [expr {int([tcl::mathop::+ {*}$xs] / [llength $xs])}]
+                set cy [expr {int([tcl::mathop::+ {*}$ys] / [llength $ys])}]
+                lassign [[$buffer findITerm Y] getAvgXY] found bx by
+                if {abs($bx - $cx) + abs($by - $cy) > $::leaf_offset_limit * [$block getDbUnitsPerMicron]} {
+                    $buffer setLocation $cx $cy
+                    $buffer setPlacementStatus PLACED
+                    incr ::leaves_moved
+                }
                 continue
             }
             set input [[$buffer findITerm A] getNet]
@@ -520,7 +534,7 @@ if {$cts_step eq "tree"} {
                 incr splits
             }
         }
-        utl::info FLW 77 "$splits leaves split, $copies leaf buffer copies."
+        utl::info FLW 77 "$splits leaves split, $copies leaf buffer copies, $::leaves_moved leaf buffers moved to their sinks."
     }
 
     # Leaves behind the clock gates and on the divided trees get 20 sinks
@@ -532,6 +546,10 @@ if {$cts_step eq "tree"} {
     # and hand-off trees keep 30 and 40: at 20 and 24 their copies (1,048
     # in all) loaded the lowest trunk level, and the core leaves read 337
     # to 467 ps at SS after the trim, against 336 to 386.
+    # A leaf buffer further than this from the middle of its sinks, in um
+    # (Manhattan), is moved there.
+    set leaf_offset_limit 15.0
+    set leaves_moved 0
     split_leaves $block {
         *clock_root_regs* 30 40.0
         *clock_handoff*   30 40.0
