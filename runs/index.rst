@@ -59,6 +59,8 @@ main7     4ed8acf      global route, close    +0.8        0            +5.3     
 main7     4ed8acf      detailed route         -26.6       -480.2       -4.4        0         0      38,405
 main7     074a286      ECO, flavour swaps     +7.4        0            +4.1        0         0      38,405
 main7     074a286      sign-off, routed       +2.8        0            +4.1        0         0      38,405
+main8     11ec39c      global route, trim     +4.4        0            -29.9       0         none   38,405
+main8     11ec39c      global route, close    +10.1       0            +5.0        0         none   38,405
 ========  ===========  =====================  ==========  ===========  ==========  ========  =====  ============
 
 Runs e64, e32 and e32_nt were made while the flow scripts were being
