@@ -15,7 +15,7 @@ ASAP7 block with twelve fakeram_256x64 SRAMs inside. Each ``clk_core``
 cycle at 1.125 GHz it takes one 192-bit word from the FEC encoder and
 delivers 16 PCS-64QAM symbols to the symbol mapper. The top places eight
 slices and balances their clock trees. The outline is a rectangle 1.2
-wide to 1 high with a 2.16 um margin around the core. Run main7's die is
+wide to 1 high with a 2.16 um margin around the core. Run main8's die is
 214.542 x 179.010 um (38,405 um2), against a goal of at most 38,435 um2.
 
 The function is given in the specification, and the ports, packets and
@@ -69,21 +69,20 @@ latest measured means, in ps.
 =============  ===========  ===========  ===========  ===========
 Domain         Target (SS)  SS           TT           FF
 =============  ===========  ===========  ===========  ===========
-clk_core       350          352.3        265.5        216.8
-clk_half       420          421.5        315.7        254.2
-clk_quarter    420          436.8        318.6        252.2
-scan_clk       (none)       420.1        311.0        249.3
+clk_core       350          355.1        266.6        217.2
+clk_half       420          407.1        302.5        242.6
+clk_quarter    420          423.5        308.2        243.7
+scan_clk       (none)       414.4        306.0        244.9
 =============  ===========  ===========  ===========  ===========
 
-The SS and FF figures of the three functional clocks are run main7's
+The SS and FF figures of the three functional clocks are run main8's
 clock report on the extracted database (doc/clock_report.rst). The TT
 figures and those of ``scan_clk`` are the mean clock arrivals of run
-main7's sign-off at the register clock pins (runs/signoff.csv).
+main8's sign-off at the register clock pins (runs/signoff.csv).
 
 Sign-off holds every port register within 44.4 ps of its domain's mean
-arrival. Run main7 missed this at SS (51.3 ps on 3 of 518 port
-registers, which hang on a leaf of the hand-off net) and met it at TT
-and FF.
+arrival. Run main8 met it at every corner: 35.7 ps at SS, 25.0 ps at
+TT and 20.2 ps at FF on 518 port registers.
 
 The root multiplexer selects ``scan_clk`` while ``scan_mode`` and
 ``scan_en`` are both 1, and ``clk_core`` otherwise. For scan capture the
@@ -134,7 +133,7 @@ and have no budget.
 
 Every data input enters the block through a buffer of its own, and every
 output whose net meets logic inside the block leaves through a buffer.
-Run main7 passed sign-off's port buffer items.
+Run main8 passed sign-off's port buffer items.
 
 5. Resets
 =========
@@ -174,7 +173,7 @@ The twelve SRAMs stand in four columns of three in the middle of the
 die. The gap between the second and third columns holds a 20 x 20 um
 keep-out for the process and thermal monitor. Its centre lies at 55% of
 the die width from the west edge and 60% of the die height from the
-south edge, which is about (118.0, 107.4) um on run main7's outline.
+south edge, which is about (118.0, 107.4) um on run main8's outline.
 
 The keep-out is a placement blockage with routing obstructions on M1,
 M2, M3 and M4. The standard-cell rows are cut around it with a 2 um
@@ -206,9 +205,9 @@ Over each SRAM, M5 straps at a 2.16 um pitch cross the macro's own M4
 rails and meet the core M6 straps, with a 2 um halo.
 
 The static drop inside the block is limited to 2% of each rail, counting
-1.5 mW for each SRAM while it is accessed. Run main7's sign-off read
-1.14% on VDD and 1.11% on VSS. The top's own drop to the M9 pins comes
-on top of this share. Run main7 drew 71.0 mW at TT on the workload.
+1.5 mW for each SRAM while it is accessed. Run main8's sign-off read
+1.53% on VDD and 1.42% on VSS. The top's own drop to the M9 pins comes
+on top of this share. Run main8 drew 71.6 mW at TT on the workload.
 
 8. Test
 =======

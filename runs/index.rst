@@ -61,6 +61,9 @@ main7     074a286      ECO, flavour swaps     +7.4        0            +4.1     
 main7     074a286      sign-off, routed       +2.8        0            +4.1        0         0      38,405
 main8     11ec39c      global route, trim     +4.4        0            -29.9       0         none   38,405
 main8     11ec39c      global route, close    +10.1       0            +5.0        0         none   38,405
+main8     11ec39c      detailed route         -19.2       not kept     -12.5       0         0      38,405
+main8     7d0bc16      ECO, clock and swaps   +5.7        0            +4.0        0         0      38,405
+main8     7d0bc16      sign-off, routed       +5.7        0            +0.9        0         0      38,405
 ========  ===========  =====================  ==========  ===========  ==========  ========  =====  ============
 
 Runs e64, e32 and e32_nt were made while the flow scripts were being

@@ -11,32 +11,34 @@ the project's own Yosys and OpenROAD Tcl driven by make.
 
 ![Routed design](doc/routed.png)
 
-Routed design of run main7: the twelve banks in four columns with the
+Routed design of run main8: the twelve banks in four columns with the
 keep-out gap in the middle, the ingress and data path to the west, the
 read side to the east, and the table and configuration unit in the south
 strip (`make picture`).
 
 ## Status
 
-The block is not signed off. Five full passes are done; the latest,
-run main7, was built by `make signoff` from an empty build folder: RTL
-of commit a47840a, flow of commit 4ed8acf up to detailed routing and of
-commit 074a286 for the ECO and final stages, with signoff/pending as in
-the commit that records it. Its `signoff run` passed 27 checks and failed
-clocks alone (antenna, frozen, rebuilt, levels, faults and record are not
-applicable). A second `signoff run` with the clocks row of
-signoff/pending as committed in f2e39c3 gave SIGNOFF OPEN: 28 checks
-pass, the record check included, and clocks is open. The project's own scripts passed, except the clock report
-(runs/route.rst, sections 18 to 20).
+**SIGNOFF PASS.** Run main8, built by `make signoff SIGNOFF_FLAGS="--record -j 12"`
+(RTL of commit a47840a, flow of commit 11ec39c up to detailed routing
+and of commit 7d0bc16 for the ECO and final stages, signoff/pending
+empty), gave `SIGNOFF PASS lucknow_ilv: 28 passed; not applicable:
+frozen, antenna, rebuilt, levels, faults, record`. The project's own
+scripts passed as listed in the table (runs/route.rst, sections 21 to
+24). The README's figures come from that run; the documents were
+committed after it without changing any flow or RTL file.
 
-Against run main6, the random RTL compare now passes (the read-set
-copies carry the keep attribute on their flops), hold is met at SS, TT
-and FF in both modes after the ECO's launch swaps (+4.1, +2.6 and +2.0
-ps), setup is met (+2.8 ps), and the VDD drop fell from 2.17% to 1.14%
-with the M8 and M9 mesh at 10.8 um. What is open is clock structure:
-port skew at SS (51.3 ps on 3 of 518 port registers, which sit on a
-hand-off leaf), clock slew at TT (68.7 ps on 9 pins), and the clock
-report's core skew (98.1 ps) and quarter-to-core group (91.7 ps) at SS.
+Against run main7, the clock structure was closed at its causes
+(runs/route.rst, section 21): the port registers of the hand-off group
+have a tree of their own (the tree stage had compared escaped database
+names with the timer's, so 44 of 46 stayed in the group); the trim on
+the global routes allows for each group's measured drift to the
+extraction and is followed by a fine trim by cell flavour; the leaves of
+the gated and divided trees are split at 20 sinks and 24 um; a leaf
+buffer far from its sinks moves to them; and an ECO step swaps the
+flavour of the small clock buffers of port registers that stand more
+than 36 ps from the clk_core mean. Port skew fell from 51.3 to 35.7 ps
+at SS, clock slew at TT from 68.7 to 46.4 ps, core skew at SS from 98.1
+to 71.1 ps, and the worst cross-ratio group from 91.7 to 46.5 ps.
 
 The RTL was frozen at commit 8151d4d (specification, section 13); a
 change needs a reason from a report, a review finding or a failing test.
@@ -48,7 +50,7 @@ a47840a puts the keep attribute on the copies' flops, since sign-off's
 RTL reading merged them and failed the random compare of run main6.
 
 The next table gives the targets against the measured figures, from
-the sign-off of run main7 (runs/signoff.csv) unless another run is
+the sign-off of run main8 (runs/signoff.csv) unless another run is
 named.
 
 | Target | Required | Measured | Run |
@@ -58,20 +60,20 @@ named.
 | Coverage | 90% of lines and branches | 100% and 100% | sign-off coverage |
 | Mutants caught | 85% of 30, 70% of 20 in control | 100%, 95% (19 of 20; the survivor is listed in tb/README.rst) | sign-off mutants |
 | Bench on the final netlist, equivalence, RTL match | pass | pass | sign-off gatesim, equiv, rtl |
-| Setup at SS, every mode | no violation | +2.8 ps: met in every mode and corner | sign-off slack |
-| Hold at SS, TT and FF, every mode | no violation | +4.1 ps at SS, +2.6 ps at TT, +2.0 ps at FF, func and shift alike: met | sign-off slack |
-| Port skew at clk_core | 44.4 ps | 51.3 ps at SS on 3 of 518 port registers: missed; TT and FF met | sign-off clocks |
-| Clock slew | 60 ps | 68.7 ps at TT on 9 of 15,100 pins: missed | sign-off clocks |
+| Setup at SS, every mode | no violation | +5.7 ps: met in every mode and corner | sign-off slack |
+| Hold at SS, TT and FF, every mode | no violation | +4.0 ps at SS, +3.1 ps at TT, +0.9 ps at FF, func and shift alike: met | sign-off slack |
+| Port skew at clk_core | 44.4 ps | 35.7 ps at SS, 25.0 at TT, 20.2 at FF (518 port registers): met | sign-off clocks |
+| Clock slew | 60 ps | 46.4 ps at TT, 0 of 15,100 pins over: met | sign-off clocks |
 | Slew, capacitance, port buffers | Liberty and SDC limits | met, every switching port buffered | sign-off electrical |
-| Insertion delay at SS (mean) | 350 ps core, 420 ps divided, within 5% | 352.3 core, 421.5 half, 436.8 quarter: met | `make clock-report-final` |
-| Skew within a domain | 80 ps at SS and FF | core 98.1 at SS: missed; half 60.0, quarter 43.6 at SS; 51.0, 38.4, 30.3 at FF: met | `make clock-report-final` |
-| Cross-ratio skew | 80 ps at SS and FF | 91.7 ps quarter to core at SS: missed; the other groups and FF met (doc/clock_report.rst) | `make clock-report-final` |
-| Routing | no marker, open or short | clean: 0 violations after 30 passes, 742,850 um | sign-off routing |
+| Insertion delay at SS (mean) | 350 ps core, 420 ps divided, within 5% | 355.1 core, 407.1 half, 423.5 quarter: met | `make clock-report-final` |
+| Skew within a domain | 80 ps at SS and FF | core 71.1, half 22.8, quarter 24.2 at SS; 37.7, 18.7, 26.6 at FF: met | `make clock-report-final` |
+| Cross-ratio skew | 80 ps at SS and FF | at most 46.5 ps (quarter to core at SS); at most 30.1 at FF: met (doc/clock_report.rst) | `make clock-report-final` |
+| Routing | no marker, open or short | clean: 0 violations, 0 opens of 96,180 nets, 739,436 um | sign-off routing |
 | DRC, LVS | clean | DRC clean (the markers of the kinds that a stock block has are allowed by the check); LVS trace clean, no opens or shorts (the kit has no LVS deck) | sign-off drc, lvs |
-| Static IR drop | 2% per rail | 1.14% VDD, 1.11% VSS: met | sign-off ir |
-| Power | figure | 71.0 mW at TT on the workload | sign-off power |
-| SLVT share | at most 25% | 10.1% of 94,267 cells | `make cell-report` |
-| Utilization | figure | 59.7% (21,920 of 36,724 um2) | `make cell-report` |
+| Static IR drop | 2% per rail | 1.53% VDD, 1.42% VSS: met | sign-off ir |
+| Power | figure | 71.6 mW at TT on the workload | sign-off power |
+| SLVT share | at most 25% | 10.8% of 95,179 cells | `make cell-report` |
+| Utilization | figure | 60.1% (22,088 of 36,724 um2) | `make cell-report` |
 | Scan shift through every chain, with a capture | every chain flushes | 32 of 32 chains, 15,100 flops, lengths 422 to 477; the capture changed 3,234 flops, none unknown | `make scan-shift-final` |
 | No control output unknown after reset | none | none in 1,241 cycles | `make four-state` |
 | Outline | rectangle 1.2 wide to 1 high, at most 38,435 um2 | 214.542 x 179.010 um (1.1985), 38,405 um2 | flow |
@@ -83,21 +85,21 @@ mutants and coverage in CI, constraints for both modes, the flow from
 synthesis to GDS with its ECO, the sign-off run in every mode and
 corner, the project's own scripts (clock report, SLVT share and
 utilization, scan shift, four-state run), each with a failing case, and
-the hand-off views of run main7 (`make views`, run by `make signoff`).
+the hand-off views of run main8 (`make views`, run by `make signoff`).
 
-Open, each listed in signoff/pending with its figure: port skew and
-clock slew (sign-off clocks), and core skew and quarter to core at SS
-(clock report). The three port registers over the limit hang on a leaf
-of the hand-off net, whose leaves are trimmed to 385 ps, not 350; the
-tree stage does not yet keep port registers off those leaves. The
-delay-cell step of the ECO did not converge in its one trial (runs/
-route.rst, section 18); in run main7 no endpoint needed it.
+Open: nothing in signoff/pending. Release 1.0 (a tag on the commit
+whose README names it) is still to be made from a `make signoff` of a
+clean checkout at the release commit. Weaknesses found and left: the
+write gates' clock pins read about 150 ps of slew at TT on the half
+drive net (outside sign-off's register clock-pin item; not judged by
+any check here), the trim allowance per group is measured on one run
+(main7), and hold at FF keeps 0.9 ps.
 
 The cell count is about 58% above the plan's estimate at the smallest
 table size (runs/synthesis.rst gives the breakdown). The budgets of
 `enc_ready` as an output and `rsp_ready` as an input stand in the
 locked limits, with a goal on the die area of at most 38,435 um2, which
-run main7 meets. lucknow-ilv is one level, so flat timing across a
+run main8 meets. lucknow-ilv is one level, so flat timing across a
 hierarchy does not apply (specification, section 10).
 
 ## Use
@@ -142,6 +144,6 @@ committed files.
 | doc/units.rst | unit boundaries and hand-off timing |
 | doc/design_review.rst | review findings, fixes and covering tests |
 | doc/integration.rst | notes for integration at the top |
-| doc/clock_report.rst | cross-ratio skew report of run main7 |
+| doc/clock_report.rst | cross-ratio skew report of run main8 |
 | tb/README.rst | testbench runs |
 | runs/ | run table and records |
