@@ -18,10 +18,14 @@ strip (`make picture`).
 
 ## Status
 
-**SIGNOFF PASS.** Run main8, built by `make signoff SIGNOFF_FLAGS="--record -j 12"`
-(RTL of commit a47840a, flow of commit 11ec39c up to detailed routing
-and of commit 7d0bc16 for the ECO and final stages, signoff/pending
-empty), gave `SIGNOFF PASS lucknow_ilv: 28 passed; not applicable:
+**SIGNOFF PASS.** Run main8 (RTL of commit a47840a, flow of commit
+11ec39c up to detailed routing and of commit 7d0bc16 for the ECO and
+final stages) was built stage by stage in the working build folder as
+those commits landed, from run main7's placed database, and judged by
+`make signoff SIGNOFF_FLAGS="--record -j 12"` with signoff/pending
+empty. Every stage stamp matches its committed inputs; a rebuild from an
+empty build folder has not been run on this flow, and it is the release
+run of version 1.0 that remains. The sign-off gave `SIGNOFF PASS lucknow_ilv: 28 passed; not applicable:
 frozen, antenna, rebuilt, levels, faults, record`. The project's own
 scripts passed as listed in the table (runs/route.rst, sections 21 to
 24). The README's figures come from that run; the documents were
@@ -124,10 +128,10 @@ OpenROAD, OpenSTA, Verilator, Icarus Verilog, KLayout, Python 3 and the
 | `make four-state`, `make scan-shift` | four-state run after reset (in CI), scan shift and capture through every chain (about five minutes, outside CI) |
 
 CI (`.ci/run`, which runs `make ci`) passed on a fresh clone of commit
-e14eae2 with an empty HOME in 1,295 s, beside the tail of run main7's
-detailed routing (1,212 s on commit f5c880e with the machine otherwise
-idle). The later commits change no file that CI reads apart from the
-ECO script, which CI does not run.
+0d8a26b with an empty HOME in 20 min 46 s ("ci: 7 passed, 0 failed"),
+with the machine otherwise busy only with the end of run main8's
+`make signoff` (views and scan shift). The later commits change only
+README.md and runs/route.rst.
 
 `ONLY=1` runs a target's own stages on the databases already built,
 without checking the stages before it.
