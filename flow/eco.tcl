@@ -135,11 +135,11 @@ set steps {
     insert     {eco.odb           eco_placed.odb    slow func}
 }
 if {![dict exists $steps $eco_step]} {
-    utl::error FLW 97 "ECO_STEP must be one of [dict keys $steps], not $eco_step."
+    utl::error FLW 133 "ECO_STEP must be one of [dict keys $steps], not $eco_step."
 }
 lassign [dict get $steps $eco_step] input output corner mode
 if {![string match *$mode.sdc $sdc_file]} {
-    utl::error FLW 98 "ECO_STEP $eco_step times $mode mode, but SDC_FILE is $sdc_file."
+    utl::error FLW 134 "ECO_STEP $eco_step times $mode mode, but SDC_FILE is $sdc_file."
 }
 set critical_file $reports/eco_setup_critical.txt
 set setup_margin 40.0

@@ -13,7 +13,7 @@ set_thread_count $threads
 # hold repair after detailed routing.
 set stage [expr {[info exists ::env(EXTRACT_STAGE)] ? $::env(EXTRACT_STAGE) : "final"}]
 if {$stage ni {final routed}} {
-    utl::error FLW 90 "EXTRACT_STAGE must be final or routed, not $stage."
+    utl::error FLW 131 "EXTRACT_STAGE must be final or routed, not $stage."
 }
 read_db $build_dir/$stage.odb
 define_process_corner -ext_model_index 0 X

@@ -57,7 +57,7 @@ foreach inst [$block getInsts] {
     }
 }
 if {$floating > 0} {
-    utl::error FLW 90 "$floating supply pins are not connected."
+    utl::error FLW 132 "$floating supply pins are not connected."
 }
 
 # The database and DEF are written before any extraction, which would

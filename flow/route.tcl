@@ -166,7 +166,7 @@ if {$route_step eq "global"} {
     set_propagated_clock [all_clocks]
     set block [ord::get_db_block]
     if {![grt::have_routes]} {
-        utl::error FLW 89 "grt_split.odb holds no global routes."
+        utl::error FLW 130 "grt_split.odb holds no global routes."
     }
     estimate_with_sdc
 

@@ -19,7 +19,7 @@ set_thread_count $threads
 file mkdir $reports
 
 if {$corner ni {slow fast}} {
-    utl::error FLW 70 "CLOCK_CORNER must be slow or fast, not $corner."
+    utl::error FLW 129 "CLOCK_CORNER must be slow or fast, not $corner."
 }
 
 # One corner a session, so that a divided clock never takes the latency
