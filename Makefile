@@ -190,7 +190,7 @@ ECO_SHIFT_SLOW_IN := $(BUILD)/eco_hold_shift.odb $(ECO_COMMON) constraints/shift
 ECO_APPLY_IN := $(BUILD)/routed.odb $(BUILD)/eco_swaps.odb flow/eco.tcl
 ECO_INSERT_IN := $(BUILD)/eco.odb $(ECO_COMMON) constraints/func.sdc \
                  $(foreach step,hold_slow hold_fast hold_shift hold_shift_slow,$(BUILD)/reports/eco_hold_left_$(step).txt)
-ECO_REROUTE_IN := $(BUILD)/eco_placed.odb flow/eco.tcl flow/common.tcl flow/config.tcl
+ECO_REROUTE_IN := $(BUILD)/eco_placed.odb flow/eco_reroute.tcl flow/common.tcl flow/config.tcl
 # The database that the final stage starts from: eco_insert, after the
 # flavour swaps and delay cells on the routed database (flow/eco.tcl),
 # eco (swaps only) or routed
@@ -221,7 +221,7 @@ eco: $(call after,route)
 	$(call stage,eco_hold_shift_slow,$(ECO_SHIFT_SLOW_IN),ECO_STEP=hold_shift_slow SDC_FILE=constraints/shift.sdc $(OPENROAD) flow/eco.tcl,$(BUILD)/eco_swaps.odb)
 	$(call stage,eco_apply,$(ECO_APPLY_IN),ECO_STEP=apply $(OPENROAD) flow/eco.tcl,$(BUILD)/eco.odb)
 	$(call stage,eco_insert,$(ECO_INSERT_IN),ECO_STEP=insert $(OPENROAD) flow/eco.tcl,$(BUILD)/eco_placed.odb)
-	$(call stage,eco_reroute,$(ECO_REROUTE_IN),ECO_STEP=reroute $(ROUTE_OPENROAD) flow/eco.tcl,$(BUILD)/eco_insert.odb)
+	$(call stage,eco_reroute,$(ECO_REROUTE_IN),$(ROUTE_OPENROAD) flow/eco_reroute.tcl,$(BUILD)/eco_insert.odb)
 
 final: $(call after,$(if $(filter eco eco_insert,$(FINAL_FROM)),eco,route))
 	$(call stage,final,$(FINAL_IN),FINAL_FROM=$(FINAL_FROM) $(OPENROAD) flow/final.tcl,$(BUILD)/final.odb)

@@ -30,7 +30,8 @@
 #   insert      eco.odb -> eco_placed.odb  SS, func: delay cells in front
 #               of the hold endpoints that the swaps left, placed with
 #               every other cell locked; their nets lose their wires
-#   reroute     eco_placed.odb -> eco_insert.odb: detailed routing
+# The detailed routing of the delay cells' nets, eco_placed.odb ->
+# eco_insert.odb, is flow/eco_reroute.tcl.
 # The hold steps swap cells on failing hold paths to the next slower
 # flavour (SLVT to LVT to RVT), never a cell of the setup list, and list
 # the endpoints still under the insert step's target.
@@ -71,58 +72,6 @@ if {$eco_step eq "apply"} {
     }
     utl::info FLW 107 "$count swaps made on the routed database."
     odb::write_db $routed $build_dir/eco.odb
-    exit
-}
-# The reroute step needs no timing: it routes the nets that the insert
-# step left without wires.
-if {$eco_step eq "reroute"} {
-    set_thread_count 12
-    read_db $build_dir/eco_placed.odb
-    set block [ord::get_db_block]
-    route_layers
-    if {[design_is_routed]} {
-        utl::info FLW 123 "No net lacks its wires: the ECO has nothing to route."
-        write_db $build_dir/eco_insert.odb
-        exit
-    }
-
-    # The router can stop on DRT-1231 (a pin without an access point) at a
-    # register far from every new cell, whose net it reroutes around the
-    # new cells (run main6: u_schedule_table.g_entry[25].masks[78]_reg/SE).
-    # Such a net loses its wires and the routing starts again.
-    for {set attempt 1} {1} {incr attempt} {
-        utl::teeStringBegin
-        set failed [catch {
-            detailed_route \
-                -output_drc $reports/eco_route_drc.rpt \
-                -droute_end_iter 64 \
-                -verbose 1
-        } message]
-        set route_log [utl::teeStringEnd]
-        if {!$failed} {
-            break
-        }
-        set pins [regexp -all -inline {Pin (\S+) does not have access point} $route_log]
-        if {[llength $pins] == 0 || $attempt == 4} {
-            utl::error FLW 121 "The ECO's detailed routing stopped: $message"
-        }
-        foreach {line pin} $pins {
-            set split [string last / $pin]
-            set inst [$block findInst [string range $pin 0 [expr {$split - 1}]]]
-            set net [[$inst findITerm [string range $pin [expr {$split + 1}] end]] getNet]
-            utl::warn FLW 122 "Attempt $attempt: $pin has no access point, [$net getName] is routed again."
-            if {[$net getWire] ne "NULL"} {
-                odb::dbWire_destroy [$net getWire]
-            }
-        }
-    }
-    set violations [detailed_route_num_drvs]
-    utl::info FLW 119 "The ECO's detailed routing left $violations violations."
-    if {$violations > 0 || ![design_is_routed]} {
-        write_db $build_dir/eco_insert_failed.odb
-        utl::error FLW 120 "The ECO's detailed routing is not clean (eco_insert_failed.odb)."
-    }
-    write_db $build_dir/eco_insert.odb
     exit
 }
 set steps {
