@@ -63,7 +63,7 @@ if {[design_is_routed]} {
 # (run rel1: 16, around two delay cells and a net routed again after
 # DRT-1231). The signal nets named by those violations then lose their
 # wires, a clock or supply net only where no other net is named, and
-# the routing starts again, at most four attempts in all.
+# the routing starts again, at most six attempts in all.
 for {set attempt 1} {1} {incr attempt} {
     utl::teeStringBegin
     set failed [catch {
@@ -75,7 +75,7 @@ for {set attempt 1} {1} {incr attempt} {
     set route_log [utl::teeStringEnd]
     if {$failed} {
         set pins [regexp -all -inline {Pin (\S+) does not have access point} $route_log]
-        if {[llength $pins] == 0 || $attempt == 4} {
+        if {[llength $pins] == 0 || $attempt == 6} {
             utl::error FLW 121 "The ECO's detailed routing stopped: $message"
         }
         foreach {line pin} $pins {
@@ -90,7 +90,7 @@ for {set attempt 1} {1} {incr attempt} {
         continue
     }
     set violations [detailed_route_num_drvs]
-    if {$violations == 0 || $attempt == 4} {
+    if {$violations == 0 || $attempt == 6} {
         break
     }
     set nets [violation_nets $block $reports/eco_route_drc.rpt]
