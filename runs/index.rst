@@ -64,6 +64,9 @@ main8     11ec39c      global route, close    +10.1       0            +5.0     
 main8     11ec39c      detailed route         -19.2       not kept     -12.5       0         0      38,405
 main8     7d0bc16      ECO, clock and swaps   +5.7        0            +4.0        0         0      38,405
 main8     7d0bc16      sign-off, routed       +5.7        0            +0.9        0         0      38,405
+rel1      378a2df      global route, close    +8.9        0            +5.3        0         none   38,405
+rel1      378a2df      detailed route         -17.6       not kept     -17.5       0         0      38,405
+rel1      c75b312      ECO, reroute stopped   +4.4        0            +4.5        0         16     38,405
 ========  ===========  =====================  ==========  ===========  ==========  ========  =====  ============
 
 Runs e64, e32 and e32_nt were made while the flow scripts were being
@@ -72,3 +75,9 @@ of their RTL and constraints. The bench figures of each landing are in
 the README. Run main2 differs from main by the macro enables held idle
 during shift and the removal of the dead scan output buffers (section 5
 of placement.rst), and its figures are in the README.
+
+Run rel1 is the release run from an empty build folder at commit
+378a2df (route.rst, section 25). It differed from run main8 from the
+tree stage's repair step on, and stopped in the ECO's reroute; its
+detailed-route row is read from the ECO clock step's first timing, on
+the routed database with its extraction.

@@ -18,18 +18,44 @@ strip (`make picture`).
 
 ## Status
 
-**SIGNOFF PASS.** Run main8 (RTL of commit a47840a, flow of commit
-11ec39c up to detailed routing and of commit 7d0bc16 for the ECO and
-final stages) was built stage by stage in the working build folder as
-those commits landed, from run main7's placed database, and judged by
-`make signoff SIGNOFF_FLAGS="--record -j 12"` with signoff/pending
-empty. Every stage stamp matches its committed inputs; a rebuild from an
-empty build folder has not been run on this flow, and it is the release
-run of version 1.0 that remains. The sign-off gave `SIGNOFF PASS lucknow_ilv: 28 passed; not applicable:
-frozen, antenna, rebuilt, levels, faults, record`. The project's own
-scripts passed as listed in the table (runs/route.rst, sections 21 to
-24). The README's figures come from that run; the documents were
-committed after it without changing any flow or RTL file.
+**SIGNOFF PASS, not yet repeated from an empty build folder.** Run
+main8 (RTL of commit a47840a, flow of commit 11ec39c up to detailed
+routing and of commit 7d0bc16 for the ECO and final stages) was built
+stage by stage in the working build folder as those commits landed,
+from run main7's placed database, and judged by `make signoff
+SIGNOFF_FLAGS="--record -j 12"` with signoff/pending empty: `SIGNOFF
+PASS lucknow_ilv: 28 passed; not applicable: frozen, antenna, rebuilt,
+levels, faults, record`. The project's own scripts passed as listed in
+the table (runs/route.rst, sections 21 to 24). The README's figures
+come from that run.
+
+The release run, run rel1 (runs/route.rst, section 25), ran `make
+signoff SIGNOFF_FLAGS="--record -j 12"` on a fresh clone of commit
+378a2df in an empty build folder, and did not reach sign-off:
+
+- The placed and tree databases equal run main8's byte for byte, but
+  the tree stage's repair step, with the same inputs at the same 4
+  threads, mirrored one cell more in its detailed placement, and the
+  run diverged from there. The global router then took the port
+  hand-off tree's level-1 net over 570 um of guides (run main8: 357),
+  which left port registers up to 86.4 ps late at SS after detailed
+  routing; the ECO clock step brought them to 42.0 ps, inside the
+  44.4 ps limit.
+- The ECO's reroute of its 9 delay cells stopped with 16 routing
+  violations. Commits 9bf14a2 and c75b312 make the reroute step route
+  the violating nets again; the same 16 violations came back on the
+  same nets, and the step was stopped as not converging.
+- A sign-off of run rel1's routed database with the ECO's swaps alone
+  (no delay cell; `make final ONLY=1 FINAL_FROM=eco`, then `make
+  signoff ONLY=1 FINAL_FROM=eco`) was started at the end of the session
+  and ended with it; none of its figures was read. The ECO's own
+  readings leave hold at FF short by 3.0 ps at 9 scan inputs without
+  the delay cells, so that database is not expected to pass.
+
+Release 1.0 and its v1.0 tag are therefore not made. Open: a reroute of
+the delay cells that converges, a global route that keeps the port
+hand-off trunk on its short path, and then one `make signoff` from an
+empty build folder.
 
 Against run main7, the clock structure was closed at its causes
 (runs/route.rst, section 21): the port registers of the hand-off group
@@ -91,13 +117,18 @@ corner, the project's own scripts (clock report, SLVT share and
 utilization, scan shift, four-state run), each with a failing case, and
 the hand-off views of run main8 (`make views`, run by `make signoff`).
 
-Open: nothing in signoff/pending. Release 1.0 (a tag on the commit
-whose README names it) is still to be made from a `make signoff` of a
-clean checkout at the release commit. Weaknesses found and left: the
-write gates' clock pins read about 150 ps of slew at TT on the half
-drive net (outside sign-off's register clock-pin item; not judged by
-any check here), the trim allowance per group is measured on one run
-(main7), and hold at FF keeps 0.9 ps.
+Open: nothing in signoff/pending for run main8. Release 1.0 (a tag on
+the commit whose README names it) is still to be made from a `make
+signoff` of a clean checkout; run rel1 did not reach it (Status).
+Weaknesses found and left: OpenROAD gave two different results for the
+tree stage's repair step from the same inputs at a pinned thread count,
+so a run from an empty folder does not repeat a run built stage by
+stage; the global routes are not checked for a detoured clock trunk;
+the ECO reroute can end with violations that routing the same nets
+again does not remove; the write gates' clock pins read about 150 ps of
+slew at TT on the half drive net (outside sign-off's register clock-pin
+item; not judged by any check here); the trim allowance per group is
+measured on one run (main7); and hold at FF keeps 0.9 ps in run main8.
 
 The cell count is about 58% above the plan's estimate at the smallest
 table size (runs/synthesis.rst gives the breakdown). The budgets of
@@ -120,7 +151,7 @@ OpenROAD, OpenSTA, Verilator, Icarus Verilog, KLayout, Python 3 and the
 | `make report` | timing at SS in func mode and the placed layout picture |
 | `make cts`, `make clock-report` | clock trees with repair, and the clock report at SS and FF on the placement estimate |
 | `make route` | global routing with slew, length and setup repair, the clock trim at SS, hold repair with SS and FF, then FF alone in func mode, then FF and SS in shift mode, a close step that repairs hold and then setup at SS, then detailed routing |
-| `make eco` | ECO on the routed database: faster flavours on failing setup paths at SS, then slower flavours (the launching register included) on hold paths under 4 ps at SS and 2 ps at FF in func and shift mode, replayed on the routed database with every wire kept; delay cells, placed and routed, only for an endpoint that still fails (`make final` starts from it; `FINAL_FROM=eco` stops before the delay cells, `FINAL_FROM=routed` skips the ECO) |
+| `make eco` | ECO on the routed database: faster flavours on failing setup paths at SS, then slower flavours (the launching register included) on hold paths under 4 ps at SS and 2 ps at FF in func and shift mode, replayed on the routed database with every wire kept; delay cells, placed and routed, only for an endpoint that still fails, where a routing that ends with violations routes the nets that they name again, at most six attempts in all (`make final` starts from it; `FINAL_FROM=eco` stops before the delay cells, `FINAL_FROM=routed` skips the ECO) |
 | `make final` | filler cells, final database, DEF, netlist and GDS |
 | `make clock-report-final`, `make clock-report-bad` | clock report on the extracted routed database; a copy with one SRAM clock late must fail it |
 | `make signoff` | everything above from a clean checkout, extraction, the routed layout picture, the full `signoff run`, the project's own scripts at sign-off (clock report on the extracted database, SLVT share and utilization with its failing case, four-state run, scan shift on the routed database), and the hand-off views |
@@ -128,10 +159,10 @@ OpenROAD, OpenSTA, Verilator, Icarus Verilog, KLayout, Python 3 and the
 | `make four-state`, `make scan-shift` | four-state run after reset (in CI), scan shift and capture through every chain (about five minutes, outside CI) |
 
 CI (`.ci/run`, which runs `make ci`) passed on a fresh clone of commit
-0d8a26b with an empty HOME in 20 min 46 s ("ci: 7 passed, 0 failed"),
-with the machine otherwise busy only with the end of run main8's
-`make signoff` (views and scan shift). The later commits change only
-README.md and runs/route.rst.
+c75b312 with an empty HOME ("ci: 7 passed, 0 failed") in 26 min 55 s at
+nice 19 beside run rel1's ECO reroute at 12 threads, and on a fresh
+clone of commit 8758dd5 in 21 min 10 s beside run rel1's synthesis and
+placement. The later commits change only README.md and runs/.
 
 `ONLY=1` runs a target's own stages on the databases already built,
 without checking the stages before it.
