@@ -226,6 +226,164 @@ if {$eco_step eq "insert"} {
         }
         return [get_property $path_end slack]
     }
+    # Run rel1 put its delay cells at their endpoints, in rows packed
+    # with the hold buffers of the route stage and beside the M5 supply
+    # straps, whose via stacks take M3 at every rail. The legalizer then
+    # moved one of them 6 um, and their detailed routing kept 16
+    # violations (shorts on M2 to M5, M3 spacing to VSS) that 64
+    # iterations and a second routing of every named net left unchanged
+    # (runs/route.rst, section 25). Each delay cell therefore goes into a
+    # free gap of a row within spot_reach of its endpoint, with pad_sites
+    # free on each side. Among the gaps, the score is the cell area share
+    # of the 3 x 3 bins of bin_size around the spot, plus strap_cost where
+    # the cell and its padding come within 0.2 um of an M5 strap, plus
+    # 0.01 for each um from the endpoint.
+    set bin_size   1080
+    set spot_reach 15.0
+    set strap_cost 0.25
+    set pad_sites  2
+    set core [$block getCoreArea]
+    set grid_x0 [$core xMin]
+    set grid_y0 [$core yMin]
+    set bins_x [expr {([$core xMax] - $grid_x0 + $bin_size - 1) / $bin_size}]
+    set bins_y [expr {([$core yMax] - $grid_y0 + $bin_size - 1) / $bin_size}]
+    set used [dict create]
+    proc add_used {x0 y0 x1 y1} {
+        upvar #0 used used bin_size bin_size grid_x0 grid_x0 grid_y0 grid_y0
+        for {set bx [expr {max(0, ($x0 - $grid_x0) / $bin_size)}]} \
+            {$bx <= ($x1 - 1 - $grid_x0) / $bin_size} {incr bx} {
+            set ox [expr {min($x1, $grid_x0 + ($bx + 1) * $bin_size) - max($x0, $grid_x0 + $bx * $bin_size)}]
+            for {set by [expr {max(0, ($y0 - $grid_y0) / $bin_size)}]} \
+                {$by <= ($y1 - 1 - $grid_y0) / $bin_size} {incr by} {
+                set oy [expr {min($y1, $grid_y0 + ($by + 1) * $bin_size) - max($y0, $grid_y0 + $by * $bin_size)}]
+                if {$ox > 0 && $oy > 0} {
+                    dict incr used "$bx $by" [expr {$ox * $oy}]
+                }
+            }
+        }
+    }
+    proc bin_share {bx by} {
+        upvar #0 used used bin_size bin_size
+        set area [expr {[dict exists $used "$bx $by"] ? [dict get $used "$bx $by"] : $bin_size * $bin_size}]
+        return [expr {double($area) / ($bin_size * $bin_size)}]
+    }
+
+    # Rows, and the spans that cells, macros (with their halos, where the
+    # database holds one) and placement blockages take in each row
+    set row_list {}
+    foreach row [$block getRows] {
+        set box [$row getBBox]
+        lappend row_list [list [$box yMin] [$box xMin] [$box xMax] [[$row getSite] getWidth]]
+    }
+    # Rows are cut around the macros: several can share a y.
+    set row_list [lsort -integer -index 0 $row_list]
+    set row_height [[[lindex [$block getRows] 0] getBBox] dy]
+    set row_y0 [lindex $row_list 0 0]
+    set spans [dict create]
+    proc add_span {x0 y0 x1 y1} {
+        upvar #0 spans spans row_y0 row_y0 row_height row_height
+        add_used $x0 $y0 $x1 $y1
+        for {set r [expr {max(0, ($y0 - $row_y0) / $row_height)}]} \
+            {$row_y0 + $r * $row_height < $y1} {incr r} {
+            dict lappend spans $r [list $x0 $x1]
+        }
+    }
+    foreach inst [$block getInsts] {
+        set box [$inst getBBox]
+        set halo [$inst getHalo]
+        if {$halo ne "NULL"} {
+            add_span [expr {[$box xMin] - [$halo xMin]}] [expr {[$box yMin] - [$halo yMin]}] \
+                [expr {[$box xMax] + [$halo xMax]}] [expr {[$box yMax] + [$halo yMax]}]
+        } else {
+            add_span [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+        }
+    }
+    foreach blockage [$block getBlockages] {
+        set box [$blockage getBBox]
+        add_span [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+    }
+    # Bins that no row covers count as full (bin_share).
+    foreach row $row_list {
+        lassign $row ry rx0 rx1
+        for {set bx [expr {($rx0 - $grid_x0) / $bin_size}]} {$bx <= ($rx1 - 1 - $grid_x0) / $bin_size} {incr bx} {
+            set by [expr {($ry - $grid_y0) / $bin_size}]
+            if {![dict exists $used "$bx $by"]} {
+                dict set used "$bx $by" 0
+            }
+        }
+    }
+    set straps {}
+    foreach net [$block getNets] {
+        if {![$net isSpecial]} {
+            continue
+        }
+        foreach swire [$net getSWires] {
+            foreach box [$swire getWires] {
+                if {![$box isVia] && [[$box getTechLayer] getName] eq "M5"} {
+                    lappend straps [list [expr {[$box xMin] - 200}] [expr {[$box xMax] + 200}]]
+                }
+            }
+        }
+    }
+    set straps [lsort -unique $straps]
+
+    # The best legal spot near (x, y) in dbu for a cell of width width:
+    # {score share spot_x row_y}, or an empty list
+    proc delay_cell_spot {x y width} {
+        upvar #0 row_list row_list spans spans row_y0 row_y0 row_height row_height \
+            spot_reach spot_reach strap_cost strap_cost straps straps pad_sites pad_sites \
+            bin_size bin_size grid_x0 grid_x0 grid_y0 grid_y0
+        set reach [expr {int($spot_reach * 1000)}]
+        set best {}
+        foreach row $row_list {
+            lassign $row ry rx0 rx1 site
+            if {abs($ry + $row_height / 2 - $y) > $reach} {
+                continue
+            }
+            set r [expr {($ry - $row_y0) / $row_height}]
+            set pad [expr {$pad_sites * $site}]
+            set taken [lsort -integer -index 0 [expr {[dict exists $spans $r] ? [dict get $spans $r] : {}}]]
+            set free_from $rx0
+            foreach span [concat $taken [list [list $rx1 $rx1]]] {
+                lassign $span s0 s1
+                set gap_lo [expr {$free_from + $pad}]
+                set gap_hi [expr {min($s0, $rx1) - $pad - $width}]
+                if {$gap_hi >= $gap_lo} {
+                    # The site in the gap nearest the endpoint
+                    set spot [expr {max($gap_lo, min($gap_hi, $x - $width / 2))}]
+                    set spot [expr {$rx0 + (($spot - $rx0 + $site - 1) / $site) * $site}]
+                    if {$spot > $gap_hi} {
+                        set spot [expr {$spot - $site}]
+                    }
+                    set distance [expr {(abs($spot + $width / 2 - $x) + abs($ry + $row_height / 2 - $y)) / 1000.0}]
+                    if {$spot >= $gap_lo && $distance <= $spot_reach} {
+                        set bx [expr {($spot + $width / 2 - $grid_x0) / $bin_size}]
+                        set by [expr {($ry - $grid_y0) / $bin_size}]
+                        set share 0.0
+                        foreach dx {-1 0 1} {
+                            foreach dy {-1 0 1} {
+                                set share [expr {$share + [bin_share [expr {$bx + $dx}] [expr {$by + $dy}]] / 9.0}]
+                            }
+                        }
+                        set score [expr {$share + 0.01 * $distance}]
+                        foreach strap $straps {
+                            lassign $strap t0 t1
+                            if {$spot - $pad < $t1 && $spot + $width + $pad > $t0} {
+                                set score [expr {$score + $strap_cost}]
+                                break
+                            }
+                        }
+                        if {$best eq "" || $score < [lindex $best 0]} {
+                            set best [list $score $share $spot $ry]
+                        }
+                    }
+                }
+                set free_from [expr {max($free_from, $s1)}]
+            }
+        }
+        return $best
+    }
+
     foreach pin $endpoints {
         set slow_need [expr {[dict exists $needs [list $pin slow]] ? [dict get $needs [list $pin slow]] : 0.0}]
         set fast_need [expr {[dict exists $needs [list $pin fast]] ? [dict get $needs [list $pin fast]] : 0.0}]
@@ -241,11 +399,22 @@ if {$eco_step eq "insert"} {
         while {($added < $slow_need || $fast_share * $added < $fast_need) && $count < 4} {
             set iterm [sta::sta_to_db_pin [get_pins $pin]]
             lassign [$iterm getAvgXY] found x y
+            set width [[[ord::get_db] findMaster $delay_cell] getWidth]
+            set spot [delay_cell_spot $x $y $width]
+            if {$spot eq ""} {
+                utl::error FLW 141 "$pin: no row within $spot_reach um has a gap for a delay cell."
+            }
+            lassign $spot score share sx sy
             set name eco_hold_[llength $new_cells]
             lappend touched_nets [[$iterm getNet] getName]
             insert_buffer -buffer_cell $delay_cell -load_pins [get_pins $pin] \
-                -location [list [expr {$x / 1000.0}] [expr {$y / 1000.0}]] \
+                -location [list [expr {$sx / 1000.0}] [expr {$sy / 1000.0}]] \
                 -buffer_name $name -net_name ${name}_net
+            # The new cell and its padding take their span.
+            set pad [expr {$pad_sites * [lindex $row_list 0 3]}]
+            add_span [expr {$sx - 2 * $pad}] $sy [expr {$sx + $width + 2 * $pad}] [expr {$sy + $row_height}]
+            utl::info FLW 138 [format "%s: %s at (%.3f, %.3f) um, %.0f%% of its 3 x 3 bins used, score %.2f." \
+                                   $pin $name [expr {$sx / 1000.0}] [expr {$sy / 1000.0}] [expr {100.0 * $share}] $score]
             lappend new_cells $name
             lappend touched_nets ${name}_net
             incr count
@@ -258,6 +427,8 @@ if {$eco_step eq "insert"} {
 
     # Legal places for the new cells alone: every other cell is locked
     # around the detailed placement.
+    # Two sites of padding on each side keep the new cells' pins clear of
+    # their neighbours' pins.
     set held {}
     foreach inst [$block getInsts] {
         if {[$inst getPlacementStatus] eq "PLACED" && [string first eco_hold_ [$inst getName]] != 0} {
@@ -265,11 +436,26 @@ if {$eco_step eq "insert"} {
             lappend held $inst
         }
     }
+    # insert_buffer adds a number to each name that it is given.
+    set placed_cells [lsort [lmap inst [$block getInsts] {
+        expr {[string first eco_hold_ [$inst getName]] == 0 ? [$inst getName] : [continue]}
+    }]]
+    if {[llength $placed_cells] != [llength $new_cells]} {
+        utl::error FLW 140 "[llength $placed_cells] eco_hold_ cells in the database, [llength $new_cells] inserted."
+    }
+    if {[llength $placed_cells] > 0} {
+        set_placement_padding -instances [get_cells $placed_cells] -left 2 -right 2
+    }
     detailed_placement
     foreach inst $held {
         $inst setPlacementStatus PLACED
     }
     check_placement
+    foreach name $placed_cells {
+        set box [[$block findInst $name] getBBox]
+        utl::info FLW 139 [format "%s placed at (%.3f, %.3f) um." $name \
+                               [expr {[$box xMin] / 1000.0}] [expr {[$box yMin] / 1000.0}]]
+    }
 
     # The nets whose pins changed lose their wires and are routed again.
     foreach name [lsort -unique $touched_nets] {

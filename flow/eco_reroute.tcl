@@ -43,6 +43,54 @@ proc violation_nets {block report} {
     return [dict keys $nets]
 }
 
+# The violations of a report as a sorted list of {type box layer}, to
+# see whether an attempt repeated the one before it
+proc violation_list {report} {
+    set handle [open $report]
+    set text [read $handle]
+    close $handle
+    set found [regexp -all -inline -line \
+                   {^violation type: (.*)\n\s*srcs:.*\n\s*bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\) on Layer (\S+)} \
+                   $text]
+    set list {}
+    foreach {all type x0 y0 x1 y1 layer} $found {
+        lappend list [list $type [list $x0 $y0 $x1 $y1] $layer]
+    }
+    set count [regexp -all -line {^violation type:} $text]
+    if {[llength $list] != $count} {
+        utl::error FLW 142 "$report: [llength $list] of its $count violations parsed."
+    }
+    return [lsort $list]
+}
+
+# The signal nets, clock nets left out, of every cell within radius um
+# of one of the boxes (in um)
+proc neighbour_nets {block boxes radius} {
+    set reach [$block micronsToDbu $radius]
+    set nets [dict create]
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock]} {
+            continue
+        }
+        set cell [$inst getBBox]
+        foreach box $boxes {
+            lassign [lmap value $box {$block micronsToDbu $value}] x0 y0 x1 y1
+            if {[$cell xMax] < $x0 - $reach || [$cell xMin] > $x1 + $reach
+                || [$cell yMax] < $y0 - $reach || [$cell yMin] > $y1 + $reach} {
+                continue
+            }
+            foreach iterm [$inst getITerms] {
+                set net [$iterm getNet]
+                if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] eq "SIGNAL"} {
+                    dict set nets $net 1
+                }
+            }
+            break
+        }
+    }
+    return [dict keys $nets]
+}
+
 # The reroute step needs no timing: it routes the nets that the insert
 # step left without wires.
 set_thread_count 12
@@ -63,7 +111,15 @@ if {[design_is_routed]} {
 # (run rel1: 16, around two delay cells and a net routed again after
 # DRT-1231). The signal nets named by those violations then lose their
 # wires, a clock or supply net only where no other net is named, and
-# the routing starts again, at most six attempts in all.
+# the routing starts again. In run rel1 a second routing of the named
+# nets gave the same 16 violations on the same nets, so when an attempt
+# repeats the violations, or the pin, of the one before it, the signal
+# nets of every cell within reach of them lose their wires as well,
+# reach growing by reach_step each time: the router then has the room
+# around the pins that the repeated attempt lacked. At most six attempts.
+set reach_step 0.5
+set reach 0.0
+set last {}
 for {set attempt 1} {1} {incr attempt} {
     utl::teeStringBegin
     set failed [catch {
@@ -78,11 +134,28 @@ for {set attempt 1} {1} {incr attempt} {
         if {[llength $pins] == 0 || $attempt == 6} {
             utl::error FLW 121 "The ECO's detailed routing stopped: $message"
         }
+        set reach [expr {$pins eq $last ? $reach + $reach_step : 0.0}]
+        set last $pins
+        set nets [dict create]
+        set boxes {}
         foreach {line pin} $pins {
             set split [string last / $pin]
             set inst [$block findInst [string range $pin 0 [expr {$split - 1}]]]
             set net [[$inst findITerm [string range $pin [expr {$split + 1}] end]] getNet]
-            utl::warn FLW 122 "Attempt $attempt: $pin has no access point, [$net getName] is routed again."
+            dict set nets $net 1
+            set box [$inst getBBox]
+            lappend boxes [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] \
+                               {$block dbuToMicrons $value}]
+        }
+        if {$reach > 0} {
+            foreach net [neighbour_nets $block $boxes $reach] {
+                dict set nets $net 1
+            }
+        }
+        utl::warn FLW 122 "Attempt $attempt: [join [lmap {line pin} $pins {set pin}] {, }] without access point;\
+                            [dict size $nets] nets are routed again (reach $reach um):\
+                            [join [lmap net [dict keys $nets] {$net getName}] {, }]."
+        foreach net [dict keys $nets] {
             if {[$net getWire] ne "NULL"} {
                 odb::dbWire_destroy [$net getWire]
             }
@@ -93,13 +166,24 @@ for {set attempt 1} {1} {incr attempt} {
     if {$violations == 0 || $attempt == 6} {
         break
     }
-    set nets [violation_nets $block $reports/eco_route_drc.rpt]
-    if {[llength $nets] == 0} {
+    set found [violation_list $reports/eco_route_drc.rpt]
+    set reach [expr {$found eq $last ? $reach + $reach_step : 0.0}]
+    set last $found
+    set nets [dict create]
+    foreach net [violation_nets $block $reports/eco_route_drc.rpt] {
+        dict set nets $net 1
+    }
+    if {$reach > 0} {
+        foreach net [neighbour_nets $block [lmap item $found {lindex $item 1}] $reach] {
+            dict set nets $net 1
+        }
+    }
+    if {[dict size $nets] == 0} {
         utl::error FLW 135 "$violations violations, but $reports/eco_route_drc.rpt names no net to route again."
     }
-    utl::warn FLW 136 "Attempt $attempt: $violations violations; [llength $nets] nets are routed again:\
-                        [join [lmap net $nets {$net getName}] {, }]."
-    foreach net $nets {
+    utl::warn FLW 136 "Attempt $attempt: $violations violations; [dict size $nets] nets are routed again\
+                        (reach $reach um): [join [lmap net [dict keys $nets] {$net getName}] {, }]."
+    foreach net [dict keys $nets] {
         if {[$net getWire] ne "NULL"} {
             odb::dbWire_destroy [$net getWire]
         }
