@@ -5,7 +5,9 @@
 #
 # eco_placed.odb -> eco_insert.odb: the insert step of flow/eco.tcl left
 # the nets of its delay cells without wires; they are routed here, with
-# every other wire kept. The step needs no timing.
+# every other wire kept, together with the nets of any violation that
+# the detailed routing left (reports/route_drc.rpt). The step needs no
+# timing.
 
 source flow/config.tcl
 source flow/common.tcl
@@ -97,6 +99,29 @@ set_thread_count 12
 read_db $build_dir/eco_placed.odb
 set block [ord::get_db_block]
 route_layers
+
+# The detailed routing can end with a few violations that its last
+# iterations no longer change (run rel2: 2 after 64 iterations), and the
+# stage keeps its database. The nets that its report names lose their
+# wires here and are routed again with the delay cells' nets.
+set routed_report $reports/route_drc.rpt
+if {![file exists $routed_report]} {
+    utl::error FLW 143 "$routed_report, the detailed routing's violation report, is missing."
+}
+set left [violation_list $routed_report]
+if {[llength $left] > 0} {
+    set nets [violation_nets $block $routed_report]
+    if {[llength $nets] == 0} {
+        utl::error FLW 144 "$routed_report lists [llength $left] violations but names no net to route again."
+    }
+    utl::warn FLW 145 "The detailed routing left [llength $left] violations; [llength $nets] nets are routed again:\
+                        [join [lmap net $nets {$net getName}] {, }]."
+    foreach net $nets {
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+}
 if {[design_is_routed]} {
     utl::info FLW 123 "No net lacks its wires: the ECO has nothing to route."
     write_db $build_dir/eco_insert.odb
@@ -119,7 +144,7 @@ if {[design_is_routed]} {
 # around the pins that the repeated attempt lacked. At most six attempts.
 set reach_step 0.5
 set reach 0.0
-set last {}
+set last $left
 for {set attempt 1} {1} {incr attempt} {
     utl::teeStringBegin
     set failed [catch {
