@@ -67,6 +67,10 @@ main8     7d0bc16      sign-off, routed       +5.7        0            +0.9     
 rel1      378a2df      global route, close    +8.9        0            +5.3        0         none   38,405
 rel1      378a2df      detailed route         -17.6       not kept     -17.5       0         0      38,405
 rel1      c75b312      ECO, reroute stopped   +4.4        0            +4.5        0         16     38,405
+rel2      092f168      global route, close    +8.9        0            +5.3        0         none   38,405
+rel2      092f168      detailed route         -12.8       not kept     -16.9       0         2      38,405
+rel2      df1493f      ECO, reroute           +3.1        0            +4.5        0         0      38,405
+rel2      df1493f      sign-off, routed       +3.0        0            +0.065      0         0      38,405
 ========  ===========  =====================  ==========  ===========  ==========  ========  =====  ============
 
 Runs e64, e32 and e32_nt were made while the flow scripts were being
@@ -81,3 +85,11 @@ Run rel1 is the release run from an empty build folder at commit
 tree stage's repair step on, and stopped in the ECO's reroute; its
 detailed-route row is read from the ECO clock step's first timing, on
 the routed database with its extraction.
+
+Run rel2 is the second release run from an empty build folder (route.rst,
+section 27). It started at commit 092f168; the clone moved to commits
+3d85984 and df1493f, which change only the ECO's scripts, before the ECO
+stages began. Its detailed-route row is read as run rel1's; the
+sign-off row is sign-off's slack at SS, TT and FF. Sign-off failed on one
+clock pin's slew and on port skew at TT and FF, both from the detoured
+level-1 net of the port hand-off tree.

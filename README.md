@@ -29,33 +29,33 @@ levels, faults, record`. The project's own scripts passed as listed in
 the table (runs/route.rst, sections 21 to 24). The README's figures
 come from that run.
 
-The release run, run rel1 (runs/route.rst, section 25), ran `make
-signoff SIGNOFF_FLAGS="--record -j 12"` on a fresh clone of commit
-378a2df in an empty build folder, and did not reach sign-off:
+Two release runs from an empty build folder did not reach SIGNOFF
+PASS, so release 1.0 and its v1.0 tag are not made:
 
-- The placed and tree databases equal run main8's byte for byte, but
-  the tree stage's repair step, with the same inputs at the same 4
-  threads, mirrored one cell more in its detailed placement, and the
-  run diverged from there. The global router then took the port
-  hand-off tree's level-1 net over 570 um of guides (run main8: 357),
-  which left port registers up to 86.4 ps late at SS after detailed
-  routing; the ECO clock step brought them to 42.0 ps, inside the
-  44.4 ps limit.
-- The ECO's reroute of its 9 delay cells stopped with 16 routing
-  violations. Commits 9bf14a2 and c75b312 make the reroute step route
-  the violating nets again; the same 16 violations came back on the
-  same nets, and the step was stopped as not converging.
-- A sign-off of run rel1's routed database with the ECO's swaps alone
-  (no delay cell; `make final ONLY=1 FINAL_FROM=eco`, then `make
-  signoff ONLY=1 FINAL_FROM=eco`) was started at the end of the session
-  and ended with it; none of its figures was read. The ECO's own
-  readings leave hold at FF short by 3.0 ps at 9 scan inputs without
-  the delay cells, so that database is not expected to pass.
-
-Release 1.0 and its v1.0 tag are therefore not made. Open: a reroute of
-the delay cells that converges, a global route that keeps the port
-hand-off trunk on its short path, and then one `make signoff` from an
-empty build folder.
+- Run rel1 (runs/route.rst, section 25; commit 378a2df) stopped in the
+  ECO's reroute of its 9 delay cells with 16 routing violations that
+  routing the same nets again did not remove. The cells had been put in
+  rows packed with hold buffers beside the M5 straps. Commit 3d85984
+  places each delay cell in a free row gap, padded, at the emptiest spot
+  within 15 um of its endpoint; on run rel1's databases the reroute then
+  ended clean (section 26). Commit df1493f also routes again the nets of
+  any violation that the detailed routing left.
+- Run rel2 (section 27) ran `make signoff SIGNOFF_FLAGS="--record -j
+  12"` on a fresh clone, started at commit 092f168 and moved to commit
+  df1493f before its ECO stages (only the ECO's scripts changed; every
+  stage's stamp matches df1493f, and the sign-off's own checks found all
+  inputs unchanged). Detailed routing left 2 violations, which the ECO
+  reroute cleared with its 7 delay cells in one attempt. Sign-off gave
+  `SIGNOFF FAIL lucknow_ilv (not signed off): 25 passed; failed: clocks,
+  electrical`: setup +3.0 ps and hold +0.065 ps over every mode and
+  corner, routing, DRC, LVS and IR drop passed, but one clock pin read
+  341 ps of slew at SS (limit 320) and port skew read 54.9 ps at TT and
+  63.8 ps at FF (limit 44.4; it passed at SS, where the ECO clock step
+  aims).
+  Both failures come from one net: the global router took the port
+  hand-off tree's level-1 net, which reaches from the middle of the die
+  to its west and east edges, over 570 um (run main8: 357 um), in runs
+  rel1 and rel2 alike.
 
 Against run main7, the clock structure was closed at its causes
 (runs/route.rst, section 21): the port registers of the hand-off group
@@ -119,16 +119,26 @@ the hand-off views of run main8 (`make views`, run by `make signoff`).
 
 Open: nothing in signoff/pending for run main8. Release 1.0 (a tag on
 the commit whose README names it) is still to be made from a `make
-signoff` of a clean checkout; run rel1 did not reach it (Status).
-Weaknesses found and left: OpenROAD gave two different results for the
-tree stage's repair step from the same inputs at a pinned thread count,
-so a run from an empty folder does not repeat a run built stage by
-stage; the global routes are not checked for a detoured clock trunk;
-the ECO reroute can end with violations that routing the same nets
-again does not remove; the write gates' clock pins read about 150 ps of
-slew at TT on the half drive net (outside sign-off's register clock-pin
-item; not judged by any check here); the trim allowance per group is
-measured on one run (main7); and hold at FF keeps 0.9 ps in run main8.
+signoff` of a clean checkout; runs rel1 and rel2 did not reach it
+(Status). The next fix is at the cause of run rel2's two failures: the
+level-1 net of the port hand-off tree, whose four loads sit at the west
+edge, the east edge and the south, is one net over the whole die, the
+split step splits clock nets only by load count (more than 16) or a
+1,000 um span, and nothing checks a clock net's global route against
+its pins' span. Weaknesses found and left: OpenROAD gave two different
+results for the tree stage's repair step from the same inputs at a
+pinned thread count (run rel2 matched run main8's count of mirrored
+cells, not its database), so a run from an empty folder does not repeat
+a run built stage by stage; the ECO clock step aims port registers at
+the SS mean alone, and a late wire-dominated branch then stays late at
+TT and FF; the route stage keeps a database that ends with violations
+and leaves them to the ECO reroute; the reroute step reads the routing's
+violation report without it being a stamped input; the write gates'
+clock pins read about 150 ps of slew at TT on the half drive net
+(outside sign-off's register clock-pin item; not judged by any check
+here); the trim allowance per group is measured on one run (main7);
+hold at FF keeps 0.9 ps in run main8 and 0.065 ps in run rel2; and core
+skew at FF reads 78.9 ps against 80 in run rel2.
 
 The cell count is about 58% above the plan's estimate at the smallest
 table size (runs/synthesis.rst gives the breakdown). The budgets of
@@ -151,7 +161,7 @@ OpenROAD, OpenSTA, Verilator, Icarus Verilog, KLayout, Python 3 and the
 | `make report` | timing at SS in func mode and the placed layout picture |
 | `make cts`, `make clock-report` | clock trees with repair, and the clock report at SS and FF on the placement estimate |
 | `make route` | global routing with slew, length and setup repair, the clock trim at SS, hold repair with SS and FF, then FF alone in func mode, then FF and SS in shift mode, a close step that repairs hold and then setup at SS, then detailed routing |
-| `make eco` | ECO on the routed database: faster flavours on failing setup paths at SS, then slower flavours (the launching register included) on hold paths under 4 ps at SS and 2 ps at FF in func and shift mode, replayed on the routed database with every wire kept; delay cells, placed and routed, only for an endpoint that still fails, where a routing that ends with violations routes the nets that they name again, at most six attempts in all (`make final` starts from it; `FINAL_FROM=eco` stops before the delay cells, `FINAL_FROM=routed` skips the ECO) |
+| `make eco` | ECO on the routed database: faster flavours on failing setup paths at SS, then slower flavours (the launching register included) on hold paths under 4 ps at SS and 2 ps at FF in func and shift mode, replayed on the routed database with every wire kept; delay cells only for an endpoint that still fails, each in a free row gap within 15 um of it, padded two sites each side, then routed together with the nets of any violation that the detailed routing left; a routing that ends with violations routes the nets that they name again, and the nets of the cells around them when an attempt repeats the one before, at most six attempts in all (`make final` starts from it; `FINAL_FROM=eco` stops before the delay cells, `FINAL_FROM=routed` skips the ECO) |
 | `make final` | filler cells, final database, DEF, netlist and GDS |
 | `make clock-report-final`, `make clock-report-bad` | clock report on the extracted routed database; a copy with one SRAM clock late must fail it |
 | `make signoff` | everything above from a clean checkout, extraction, the routed layout picture, the full `signoff run`, the project's own scripts at sign-off (clock report on the extracted database, SLVT share and utilization with its failing case, four-state run, scan shift on the routed database), and the hand-off views |
@@ -159,10 +169,11 @@ OpenROAD, OpenSTA, Verilator, Icarus Verilog, KLayout, Python 3 and the
 | `make four-state`, `make scan-shift` | four-state run after reset (in CI), scan shift and capture through every chain (about five minutes, outside CI) |
 
 CI (`.ci/run`, which runs `make ci`) passed on a fresh clone of commit
-c75b312 with an empty HOME ("ci: 7 passed, 0 failed") in 26 min 55 s at
-nice 19 beside run rel1's ECO reroute at 12 threads, and on a fresh
-clone of commit 8758dd5 in 21 min 10 s beside run rel1's synthesis and
-placement. The later commits change only README.md and runs/.
+3d85984 with an empty HOME ("ci: 7 passed, 0 failed") in 23 min 59 s
+at nice 19 beside run rel2's detailed routing at 12 threads, and on a
+fresh clone of commit 8758dd5 in 21 min 10 s beside run rel1's
+synthesis and placement. The later commits change flow/eco_reroute.tcl,
+which CI does not run, README.md and runs/.
 
 `ONLY=1` runs a target's own stages on the databases already built,
 without checking the stages before it.
