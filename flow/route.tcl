@@ -52,6 +52,127 @@ proc repair_electrical {{wire_cut 1}} {
     set_case_analysis $value $held
 }
 
+# ----------------------------------------------------------------------
+# Trunk routes
+# ----------------------------------------------------------------------
+
+# Centre-line length of a net's global route, in um: a guide box is one
+# global-routing cell wide, so it adds its long side less its short side,
+# and a via box adds nothing.
+proc guide_length {block net} {
+    set length 0
+    foreach guide [$net getGuides] {
+        set box [$guide getBox]
+        incr length [expr {max([$box dx], [$box dy]) - min([$box dx], [$box dy])}]
+    }
+    return [expr {double($length) / [$block getDbUnitsPerMicron]}]
+}
+
+# Rectilinear minimum spanning tree of a net's pins, in um
+proc pin_tree_length {block net} {
+    set points {}
+    foreach iterm [$net getITerms] {
+        lassign [$iterm getAvgXY] found x y
+        if {$found} {
+            lappend points [list $x $y]
+        }
+    }
+    foreach bterm [$net getBTerms] {
+        foreach bpin [$bterm getBPins] {
+            set box [$bpin getBBox]
+            lappend points [list [$box xCenter] [$box yCenter]]
+        }
+    }
+    if {[llength $points] < 2} {
+        return 0.0
+    }
+    set inside [list [lindex $points 0]]
+    set outside [lrange $points 1 end]
+    set total 0
+    while {[llength $outside] > 0} {
+        set best -1
+        set best_index 0
+        set index 0
+        foreach point $outside {
+            lassign $point x y
+            foreach other $inside {
+                lassign $other ox oy
+                set distance [expr {abs($x - $ox) + abs($y - $oy)}]
+                if {$best < 0 || $distance < $best} {
+                    set best $distance
+                    set best_index $index
+                }
+            }
+            incr index
+        }
+        incr total $best
+        lappend inside [lindex $outside $best_index]
+        set outside [lreplace $outside $best_index $best_index]
+    }
+    return [expr {double($total) / [$block getDbUnitsPerMicron]}]
+}
+
+# The clock trunk nets of min_span um or more are routed again on their
+# own, without the signal nets, at the end of each session on the global
+# routes, so that their routes do not depend on the signals' congestion
+# and detailed routing follows them. In run rel2 the port hand-off tree's
+# level-1 net (four loads at the west, east and south edges) was routed
+# around the macro field, and the incremental routing of the repair put
+# it on M4 and M5 below its clock layers: 396 um of guides against a pin
+# tree of 348 um, where routed on its own it takes 294 um on M6 and M7.
+# Its far leaves came out late at TT and FF, and sign-off failed port
+# skew (54.9 and 63.8 ps against 44.4) and the slew of its west load (341
+# ps against 320). On rel2's repaired global routes at SS, routing the
+# 269 trunk nets of 20 um or more on their own took that load from 424 to
+# 104 ps of slew and from 336 to 228 ps of arrival, and all 269 from
+# 22,451 to 21,149 um of guides (runs/route.rst, section 28). The
+# router's own layer choice stands: nets with a register's or a clock
+# gate's clock pin take the signal layers, and so did one hand-off net
+# of buffers alone (clknet_1_0_0_clock_handoff6306, on M4 and M5 at 343
+# um against a pin tree of 373 um). This replaces the
+# guides in the database only, so it comes last in a session, after the
+# parasitics that the session uses and before write_db.
+proc route_trunks_alone {block min_span ratio} {
+    set nets {}
+    set before {}
+    foreach net [clock_trunk_nets $block] {
+        if {[net_span $block $net] >= $min_span} {
+            lappend nets $net
+            lappend before [guide_length $block $net]
+        }
+    }
+    if {[llength $nets] == 0} {
+        utl::info FLW 146 "No clock trunk net spans $min_span um or more."
+        return
+    }
+    foreach net $nets {
+        grt::add_net_to_route $net
+    }
+    global_route -congestion_iterations 100
+    set total_before 0.0
+    set total_after 0.0
+    set total_tree 0.0
+    set changed 0
+    set long 0
+    foreach net $nets length $before {
+        set routed [guide_length $block $net]
+        set tree [pin_tree_length $block $net]
+        set total_before [expr {$total_before + $length}]
+        set total_after [expr {$total_after + $routed}]
+        set total_tree [expr {$total_tree + $tree}]
+        if {abs($routed - $length) > max(5.0, 0.1 * $length)} {
+            incr changed
+            utl::info FLW 147 [format "Trunk %s: %.1f um of guides, %.1f um routed on its own; pin tree %.1f um." \
+                [$net getName] $length $routed $tree]
+        }
+        if {$routed > $ratio * $tree} {
+            incr long
+        }
+    }
+    utl::info FLW 148 [format "%d clock trunk nets routed on their own: %.0f um of guides before, %.0f um after, pin trees %.0f um; %d changed by more than a tenth, %d still longer than %.2f times their pin tree." \
+        [llength $nets] $total_before $total_after $total_tree $changed $long $ratio]
+}
+
 # Detailed routing is most of the run time and scales with threads; the
 # count is fixed so that runs repeat exactly (12 from run main6; 8
 # before).
@@ -122,6 +243,7 @@ if {$route_step eq "global"} {
     estimate_parasitics -global_routing
     report_corner_slack grepair {slow}
     report_tns
+    route_trunks_alone $block 20.0 1.1
     write_db $build_dir/grt_repair.odb
 
 } elseif {$route_step eq "split"} {
@@ -153,6 +275,7 @@ if {$route_step eq "global"} {
     global_route -end_incremental
     estimate_parasitics -global_routing
     report_corner_slack gsplit {slow}
+    route_trunks_alone $block 20.0 1.1
     write_db $build_dir/grt_split.odb
 
 } elseif {$route_step eq "trim"} {
@@ -243,6 +366,7 @@ if {$route_step eq "global"} {
     repair_antennas
     check_antennas
 
+    route_trunks_alone $block 20.0 1.1
     write_db $build_dir/grt.odb
 
 } elseif {$route_step in {hold hold_fast hold_shift hold_shift_slow close}} {
@@ -327,6 +451,7 @@ if {$route_step eq "global"} {
         report_checks -path_delay max -format end -group_path_count 20
         report_checks -path_delay min -format end -group_path_count 20
     }
+    route_trunks_alone $block 20.0 1.1
     write_db $build_dir/$output
 
 } else {
