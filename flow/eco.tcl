@@ -13,9 +13,12 @@
 #
 # ECO_STEP, each a session with one corner and one mode, as sign-off
 # times them:
-#   clock       routed.odb     -> eco_clock.odb  SS, func: clock buffers
-#                                 of port registers far from the clk_core
-#                                 mean one flavour faster or slower
+#   clock       routed.odb     -> eco_clock.odb  SS, func: the top clock
+#                                 buffers of a domain whose mean is more
+#                                 than 2.5% from its target, then clock
+#                                 buffers of port registers far from the
+#                                 clk_core mean, one flavour faster or
+#                                 slower
 #   setup       eco_clock.odb  -> eco_setup.odb  SS, func: faster flavours,
 #                                 5 ps in hand, on failing setup paths (repair_timing,
 #                                 move vt_swap); lists every cell on a
@@ -30,7 +33,10 @@
 #   insert      eco.odb -> eco_placed.odb  SS, func: delay cells in front
 #               of the hold endpoints that the swaps left, placed with
 #               every other cell locked; their nets lose their wires
-# The detailed routing of the delay cells' nets, eco_placed.odb ->
+#   leaf        eco_placed.odb -> eco_leaf.odb  TT, func: a copy of the
+#               driver of each leaf net whose register clock pins read
+#               more than leaf_limit of slew, for its far sinks
+# The detailed routing of the nets without wires, eco_leaf.odb ->
 # eco_insert.odb, is flow/eco_reroute.tcl.
 # The hold steps swap cells on failing hold paths to the next slower
 # flavour (SLVT to LVT to RVT), never a cell of the setup list, and list
@@ -82,6 +88,7 @@ set steps {
     hold_shift {eco_hold_fast.odb eco_hold_shift.odb fast shift}
     hold_shift_slow {eco_hold_shift.odb eco_swaps.odb slow shift}
     insert     {eco.odb           eco_placed.odb    slow func}
+    leaf       {eco_placed.odb    eco_leaf.odb      typical func}
 }
 if {![dict exists $steps $eco_step]} {
     utl::error FLW 133 "ECO_STEP must be one of [dict keys $steps], not $eco_step."
@@ -112,7 +119,7 @@ set block [ord::get_db_block]
 report_corner_slack eco_${eco_step}_in [list $corner]
 report_tns
 set check [expr {$eco_step eq "setup" ? "max" : "min"}]
-if {$eco_step eq "insert"} {
+if {$eco_step in {insert leaf}} {
     route_layers
 }
 report_checks -path_delay $check -format end -group_path_count 12
@@ -465,6 +472,119 @@ if {$eco_step eq "insert"} {
         }
     }
 
+} elseif {$eco_step eq "leaf"} {
+
+    # ------------------------------------------------------------------
+    # Leaf: clock slew at the register clock pins, at TT
+    # ------------------------------------------------------------------
+
+    # Sign-off holds every register clock pin to 60 ps of slew at TT. In
+    # run rel3 one hand-off leaf net, clknet_leaf_7_clock_handoff6306_split1
+    # (a BUFx16f SLVT at (86.8, 162.1) um with 30 sinks from y = 140 to
+    # 175.6 um), read 54 to 60.9 ps at the twelve flops of its far end,
+    # four of them over the limit, where run rel2 had read at most 56.6 ps
+    # on the same placement (runs/route.rst, section 29). Its driver is
+    # already the strongest flavour, and the slew comes from the wire. A
+    # leaf net with a register clock pin over leaf_limit at TT on the
+    # routed extraction gets a copy of its driver, fed from the same
+    # input net, for the sinks over far_share of the net's worst slew,
+    # placed at their centre with every other cell locked. The net, the
+    # new net and the input net lose their wires for flow/eco_reroute.tcl.
+    set leaf_limit 55.0
+    set far_share  0.75
+    set pad_sites  2
+    set leaf_nets [dict create]
+    foreach pin [all_registers -clock_pins] {
+        set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+        if {$slew > $leaf_limit} {
+            set net [get_nets -of_objects $pin]
+            dict set leaf_nets [get_full_name $net] $net
+        }
+    }
+    utl::info FLW 149 [format "%d leaf nets with a register clock pin over %.1f ps of slew at TT." \
+                           [dict size $leaf_nets] $leaf_limit]
+    set copies {}
+    set touched_nets {}
+    foreach name [lsort [dict keys $leaf_nets]] {
+        set sta_net [dict get $leaf_nets $name]
+        set net [sta::sta_to_db_net $sta_net]
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+            utl::error FLW 150 "$name: the leaf net over $leaf_limit ps has no buffer as its driver."
+        }
+        set buffer [$driver getInst]
+        set sinks {}
+        set worst 0.0
+        foreach pin [get_pins -of_objects $sta_net] {
+            if {[get_property $pin direction] ne "input"} {
+                continue
+            }
+            set iterm [sta::sta_to_db_pin $pin]
+            set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+            lappend sinks [list $iterm $slew]
+            set worst [expr {max($worst, $slew)}]
+        }
+        set far [lmap sink $sinks {expr {[lindex $sink 1] > $far_share * $worst ? [lindex $sink 0] : [continue]}}]
+        if {[llength $far] == [llength $sinks]} {
+            utl::error FLW 151 [format "%s: all %d sinks are over %.0f%% of its worst slew; the net cannot be split in two." \
+                                    $name [llength $sinks] [expr {100.0 * $far_share}]]
+        }
+        set cx 0
+        set cy 0
+        foreach iterm $far {
+            lassign [$iterm getAvgXY] found x y
+            incr cx $x
+            incr cy $y
+        }
+        set cx [expr {$cx / [llength $far]}]
+        set cy [expr {$cy / [llength $far]}]
+        set copy_name eco_leaf_[llength $copies]
+        set input [[$buffer findITerm A] getNet]
+        set copy [odb::dbInst_create $block [$buffer getMaster] $copy_name]
+        set copy_net [odb::dbNet_create $block ${copy_name}_net]
+        $copy_net setSigType CLOCK
+        [$copy findITerm A] connect $input
+        [$copy findITerm Y] connect $copy_net
+        foreach iterm $far {
+            $iterm disconnect
+            $iterm connect $copy_net
+        }
+        $copy setLocation [expr {$cx - [[$buffer getMaster] getWidth] / 2}] $cy
+        $copy setPlacementStatus PLACED
+        lappend copies $copy
+        lappend touched_nets $net $input
+        utl::info FLW 152 [format "%s: %d of %d sinks, %.1f to %.1f ps at TT, to %s (%s) at their centre (%.1f, %.1f) um." \
+                               $name [llength $far] [llength $sinks] [expr {$far_share * $worst}] $worst \
+                               $copy_name [[$buffer getMaster] getName] [expr {$cx / 1000.0}] [expr {$cy / 1000.0}]]
+    }
+    if {[llength $copies] > 0} {
+        global_connect
+        set held {}
+        foreach inst [$block getInsts] {
+            if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $copies $inst] < 0} {
+                $inst setPlacementStatus LOCKED
+                lappend held $inst
+            }
+        }
+        set_placement_padding -instances [get_cells [lmap copy $copies {$copy getName}]] \
+            -left $pad_sites -right $pad_sites
+        detailed_placement
+        foreach inst $held {
+            $inst setPlacementStatus PLACED
+        }
+        check_placement
+        foreach copy $copies {
+            set box [$copy getBBox]
+            utl::info FLW 153 [format "%s placed at (%.3f, %.3f) um." [$copy getName] \
+                                   [expr {[$box xMin] / 1000.0}] [expr {[$box yMin] / 1000.0}]]
+        }
+        foreach net $touched_nets {
+            if {[$net getWire] ne "NULL"} {
+                odb::dbWire_destroy [$net getWire]
+            }
+        }
+    }
+
 } elseif {$eco_step eq "clock"} {
 
     # ------------------------------------------------------------------
@@ -526,6 +646,123 @@ if {$eco_step eq "insert"} {
         }
         return $count
     }
+
+    # Domain insertion first. The trim on the global routes aims each
+    # group above its target by the drift to the extraction measured in
+    # run main7 (core 19 ps), which came from trunk nets that detailed
+    # routing took another way than their guides. With the trunks routed
+    # on their own (flow/route.tcl) run rel3 kept its global routes'
+    # insertion to the extraction, and its own clock report read the
+    # clk_core mean at 373.4 ps (350 +- 5%) and the clk_half mean at
+    # 397.9 ps (420 +- 5%) at SS (runs/route.rst, section 29). A domain
+    # whose mean at SS is further than domain_aim of its target from it
+    # gets its topmost clock buffers (the first buffer after the root
+    # multiplexer or the domain's clock gate on the way to each sink)
+    # swapped one flavour faster or slower, a round at a time; a buffer
+    # with no twin left that way passes the swap to the buffers that it
+    # drives. Every sink of the domain moves alike, so skew within the
+    # domain and the port registers' offsets stay as they are.
+    set domain_targets {clk_core 350.0 clk_half 420.0 clk_quarter 420.0}
+    set domain_aim     0.025
+    proc topmost_buffer {iterm} {
+        set top ""
+        set driver [[$iterm getNet] getFirstOutput]
+        while {$driver ne "NULL"} {
+            set inst [$driver getInst]
+            if {[is_clock_buffer $inst]} {
+                set top $inst
+            } elseif {[$inst findITerm A] eq "NULL" && [$inst findITerm CLK] eq "NULL"} {
+                break
+            }
+            set input [$inst findITerm A]
+            if {$input eq "NULL"} {
+                set input [$inst findITerm CLK]
+            }
+            if {$input eq "NULL" || [$input getNet] eq "NULL"} {
+                break
+            }
+            set driver [[$input getNet] getFirstOutput]
+        }
+        return $top
+    }
+    set domain_swaps 0
+    foreach {domain target} $domain_targets {
+        set sinks {}
+        foreach inst [$block getInsts] {
+            set stored [stored_target $inst]
+            if {[llength $stored] == 0 || [lindex $stored 0] ne $domain} {
+                continue
+            }
+            foreach name {CLK clk} {
+                set iterm [$inst findITerm $name]
+                if {$iterm ne "NULL"} {
+                    lappend sinks $iterm
+                    break
+                }
+            }
+        }
+        if {[llength $sinks] == 0} {
+            utl::error FLW 154 "No $domain sink keeps a clock target."
+        }
+        set frontier [dict create]
+        foreach iterm $sinks {
+            set top [topmost_buffer $iterm]
+            if {$top eq ""} {
+                utl::error FLW 155 "[[$iterm getInst] getName]: no clock buffer above its clock pin."
+            }
+            dict set frontier [$top getName] 1
+        }
+        for {set round 1} {$round <= 6} {incr round} {
+            sta::find_timing
+            set total 0.0
+            foreach iterm $sinks {
+                set insertion [pin_insertion [sta_pin $iterm] $domain slow]
+                if {$insertion eq ""} {
+                    utl::error FLW 156 "[[$iterm getInst] getName] has no $domain arrival."
+                }
+                set total [expr {$total + $insertion}]
+            }
+            set mean [expr {$total / [llength $sinks]}]
+            set offset [expr {$mean - $target}]
+            if {abs($offset) <= $domain_aim * $target} {
+                utl::info FLW 157 [format "%s: mean %.1f ps at SS, target %.0f, within %.1f%%; %d top buffers." \
+                                       $domain $mean $target [expr {100.0 * $domain_aim}] [dict size $frontier]]
+                break
+            }
+            set step [expr {$offset > 0 ? -1 : 1}]
+            set chosen [dict create]
+            set next [dict create]
+            set stack [dict keys $frontier]
+            while {[llength $stack] > 0} {
+                set stack [lassign $stack name]
+                set inst [$block findInst $name]
+                set twin_master [twin [[$inst getMaster] getName] $step]
+                if {$twin_master ne ""} {
+                    dict set chosen $name $twin_master
+                    dict set next $name 1
+                    continue
+                }
+                foreach iterm [net_loads [[$inst findITerm Y] getNet]] {
+                    if {[is_clock_buffer [$iterm getInst]]} {
+                        lappend stack [[$iterm getInst] getName]
+                    }
+                }
+            }
+            utl::info FLW 158 [format "%s round %d: mean %.1f ps at SS against %.0f, %d buffers one flavour %s." \
+                                   $domain $round $mean $target [dict size $chosen] [expr {$step < 0 ? "faster" : "slower"}]]
+            if {[dict size $chosen] == 0} {
+                utl::warn FLW 159 "$domain: no clock buffer has a flavour left to swap."
+                break
+            }
+            dict for {name master} $chosen {
+                swap_to $name $master
+            }
+            incr domain_swaps [dict size $chosen]
+            set frontier $next
+            read_spef -corner $corner $spef
+        }
+    }
+    utl::info FLW 160 "$domain_swaps clock buffer swaps for domain insertion."
 
     set core_pins {}
     foreach inst [$block getInsts] {
