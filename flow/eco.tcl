@@ -13,12 +13,9 @@
 #
 # ECO_STEP, each a session with one corner and one mode, as sign-off
 # times them:
-#   clock       routed.odb     -> eco_clock.odb  SS, func: the top clock
-#                                 buffers of a domain whose mean is more
-#                                 than 2.5% from its target, then clock
-#                                 buffers of port registers far from the
-#                                 clk_core mean, one flavour faster or
-#                                 slower
+#   clock       routed.odb     -> eco_clock.odb  SS, func: clock buffers
+#                                 of port registers far from the clk_core
+#                                 mean one flavour faster or slower
 #   setup       eco_clock.odb  -> eco_setup.odb  SS, func: faster flavours,
 #                                 5 ps in hand, on failing setup paths (repair_timing,
 #                                 move vt_swap); lists every cell on a
@@ -646,123 +643,6 @@ if {$eco_step eq "insert"} {
         }
         return $count
     }
-
-    # Domain insertion first. The trim on the global routes aims each
-    # group above its target by the drift to the extraction measured in
-    # run main7 (core 19 ps), which came from trunk nets that detailed
-    # routing took another way than their guides. With the trunks routed
-    # on their own (flow/route.tcl) run rel3 kept its global routes'
-    # insertion to the extraction, and its own clock report read the
-    # clk_core mean at 373.4 ps (350 +- 5%) and the clk_half mean at
-    # 397.9 ps (420 +- 5%) at SS (runs/route.rst, section 29). A domain
-    # whose mean at SS is further than domain_aim of its target from it
-    # gets its topmost clock buffers (the first buffer after the root
-    # multiplexer or the domain's clock gate on the way to each sink)
-    # swapped one flavour faster or slower, a round at a time; a buffer
-    # with no twin left that way passes the swap to the buffers that it
-    # drives. Every sink of the domain moves alike, so skew within the
-    # domain and the port registers' offsets stay as they are.
-    set domain_targets {clk_core 350.0 clk_half 420.0 clk_quarter 420.0}
-    set domain_aim     0.025
-    proc topmost_buffer {iterm} {
-        set top ""
-        set driver [[$iterm getNet] getFirstOutput]
-        while {$driver ne "NULL"} {
-            set inst [$driver getInst]
-            if {[is_clock_buffer $inst]} {
-                set top $inst
-            } elseif {[$inst findITerm A] eq "NULL" && [$inst findITerm CLK] eq "NULL"} {
-                break
-            }
-            set input [$inst findITerm A]
-            if {$input eq "NULL"} {
-                set input [$inst findITerm CLK]
-            }
-            if {$input eq "NULL" || [$input getNet] eq "NULL"} {
-                break
-            }
-            set driver [[$input getNet] getFirstOutput]
-        }
-        return $top
-    }
-    set domain_swaps 0
-    foreach {domain target} $domain_targets {
-        set sinks {}
-        foreach inst [$block getInsts] {
-            set stored [stored_target $inst]
-            if {[llength $stored] == 0 || [lindex $stored 0] ne $domain} {
-                continue
-            }
-            foreach name {CLK clk} {
-                set iterm [$inst findITerm $name]
-                if {$iterm ne "NULL"} {
-                    lappend sinks $iterm
-                    break
-                }
-            }
-        }
-        if {[llength $sinks] == 0} {
-            utl::error FLW 154 "No $domain sink keeps a clock target."
-        }
-        set frontier [dict create]
-        foreach iterm $sinks {
-            set top [topmost_buffer $iterm]
-            if {$top eq ""} {
-                utl::error FLW 155 "[[$iterm getInst] getName]: no clock buffer above its clock pin."
-            }
-            dict set frontier [$top getName] 1
-        }
-        for {set round 1} {$round <= 6} {incr round} {
-            sta::find_timing
-            set total 0.0
-            foreach iterm $sinks {
-                set insertion [pin_insertion [sta_pin $iterm] $domain slow]
-                if {$insertion eq ""} {
-                    utl::error FLW 156 "[[$iterm getInst] getName] has no $domain arrival."
-                }
-                set total [expr {$total + $insertion}]
-            }
-            set mean [expr {$total / [llength $sinks]}]
-            set offset [expr {$mean - $target}]
-            if {abs($offset) <= $domain_aim * $target} {
-                utl::info FLW 157 [format "%s: mean %.1f ps at SS, target %.0f, within %.1f%%; %d top buffers." \
-                                       $domain $mean $target [expr {100.0 * $domain_aim}] [dict size $frontier]]
-                break
-            }
-            set step [expr {$offset > 0 ? -1 : 1}]
-            set chosen [dict create]
-            set next [dict create]
-            set stack [dict keys $frontier]
-            while {[llength $stack] > 0} {
-                set stack [lassign $stack name]
-                set inst [$block findInst $name]
-                set twin_master [twin [[$inst getMaster] getName] $step]
-                if {$twin_master ne ""} {
-                    dict set chosen $name $twin_master
-                    dict set next $name 1
-                    continue
-                }
-                foreach iterm [net_loads [[$inst findITerm Y] getNet]] {
-                    if {[is_clock_buffer [$iterm getInst]]} {
-                        lappend stack [[$iterm getInst] getName]
-                    }
-                }
-            }
-            utl::info FLW 158 [format "%s round %d: mean %.1f ps at SS against %.0f, %d buffers one flavour %s." \
-                                   $domain $round $mean $target [dict size $chosen] [expr {$step < 0 ? "faster" : "slower"}]]
-            if {[dict size $chosen] == 0} {
-                utl::warn FLW 159 "$domain: no clock buffer has a flavour left to swap."
-                break
-            }
-            dict for {name master} $chosen {
-                swap_to $name $master
-            }
-            incr domain_swaps [dict size $chosen]
-            set frontier $next
-            read_spef -corner $corner $spef
-        }
-    }
-    utl::info FLW 160 "$domain_swaps clock buffer swaps for domain insertion."
 
     set core_pins {}
     foreach inst [$block getInsts] {
