@@ -300,24 +300,29 @@ if {$route_step eq "global"} {
     # again here to its kept target, with an allowance for the rest of the
     # drift, in one round: a second incremental routing in one session
     # stopped the next buffer insertion (EST-0104).
-    # The allowance is by group, from run main7's sinks at SS, global
-    # routes of the close step against the extracted final database:
-    # the core group (350) came out 16.4 ps earlier in the mean, the
-    # hand-off group (385) 9.4 ps earlier, the half group 6.9 ps later
-    # and the quarter group 2.4 ps later, where a flat 15 ps had been
-    # allowed. Each allowance aims the group's mean a little above its
-    # target; the port hand-off group (380, new) takes the hand-off
-    # group's drift.
+    # The allowance is by group, from run rel3's sinks at SS, global
+    # routes of the close step against the extracted final database
+    # (runs/route.rst, section 29): with the trunk nets routed on their
+    # own, the core group (350) came out 1.4 ps later in the mean, the
+    # hand-off group (385) 2.1 ps earlier, the port hand-off group (380)
+    # 8.2 ps later, the half group 11.8 ps earlier and the quarter group
+    # 1.3 ps later. Run main7's allowances (core 19, hand-off 10, port
+    # hand-off 10, half 0, quarter 5) measured the drift of trunks that
+    # detailed routing took another way than their guides; with them run
+    # rel3 ended with the clk_core mean at 373.4 ps (350 +- 5%) and the
+    # clk_half mean at 397.9 ps (420 +- 5%). Each allowance aims the
+    # group's mean 1 to 2 ps above its target after the drift; the port
+    # hand-off group takes none, since its drift alone puts it 8 ps up.
     set trim_prefix   clock_gtrim
     set trim_count    0
     set trim_buffer   BUFx4_ASAP7_75t_L
     set trim_steps    {driver 28.0 sinks 40.0}
     set trim_allowance {
-        "clk_core 350"    19
-        "clk_core 380"    10
-        "clk_core 385"    10
-        "clk_half 410"     0
-        "clk_quarter 420"  5
+        "clk_core 350"     1
+        "clk_core 380"     0
+        "clk_core 385"     4
+        "clk_half 410"    13
+        "clk_quarter 420"  1
         default           15
     }
     # insert_buffer legalizes each new buffer, which needs the detailed
