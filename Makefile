@@ -190,8 +190,7 @@ ECO_SHIFT_SLOW_IN := $(BUILD)/eco_hold_shift.odb $(ECO_COMMON) constraints/shift
 ECO_APPLY_IN := $(BUILD)/routed.odb $(BUILD)/eco_swaps.odb flow/eco.tcl
 ECO_INSERT_IN := $(BUILD)/eco.odb $(ECO_COMMON) constraints/func.sdc \
                  $(foreach step,hold_slow hold_fast hold_shift hold_shift_slow,$(BUILD)/reports/eco_hold_left_$(step).txt)
-ECO_LEAF_IN  := $(BUILD)/eco_placed.odb $(ECO_COMMON) constraints/func.sdc
-ECO_REROUTE_IN := $(BUILD)/eco_leaf.odb flow/eco_reroute.tcl flow/common.tcl flow/config.tcl
+ECO_REROUTE_IN := $(BUILD)/eco_placed.odb flow/eco_reroute.tcl flow/common.tcl flow/config.tcl
 # The database that the final stage starts from: eco_insert, after the
 # flavour swaps and delay cells on the routed database (flow/eco.tcl),
 # eco (swaps only) or routed
@@ -222,7 +221,6 @@ eco: $(call after,route)
 	$(call stage,eco_hold_shift_slow,$(ECO_SHIFT_SLOW_IN),ECO_STEP=hold_shift_slow SDC_FILE=constraints/shift.sdc $(OPENROAD) flow/eco.tcl,$(BUILD)/eco_swaps.odb)
 	$(call stage,eco_apply,$(ECO_APPLY_IN),ECO_STEP=apply $(OPENROAD) flow/eco.tcl,$(BUILD)/eco.odb)
 	$(call stage,eco_insert,$(ECO_INSERT_IN),ECO_STEP=insert $(OPENROAD) flow/eco.tcl,$(BUILD)/eco_placed.odb)
-	$(call stage,eco_leaf,$(ECO_LEAF_IN),ECO_STEP=leaf $(OPENROAD) flow/eco.tcl,$(BUILD)/eco_leaf.odb)
 	$(call stage,eco_reroute,$(ECO_REROUTE_IN),$(ROUTE_OPENROAD) flow/eco_reroute.tcl,$(BUILD)/eco_insert.odb)
 
 final: $(call after,$(if $(filter eco eco_insert,$(FINAL_FROM)),eco,route))
@@ -435,7 +433,7 @@ clean:
 	rm -f $(BUILD)/floorplan.odb $(BUILD)/pdn.odb $(BUILD)/placed.odb $(BUILD)/placed_bad.odb $(BUILD)/placed.png
 	rm -f $(BUILD)/cts_tree.odb $(BUILD)/cts.odb $(BUILD)/grt_repair.odb $(BUILD)/grt_split.odb $(BUILD)/grt.odb $(BUILD)/grt_hold.odb \
 	      $(BUILD)/grt_hold_fast.odb $(BUILD)/grt_hold_shift.odb $(BUILD)/routed.odb
-	rm -f $(BUILD)/routed.spef $(BUILD)/eco_setup.odb $(BUILD)/eco_hold_slow.odb $(BUILD)/eco_hold_fast.odb $(BUILD)/eco.odb $(BUILD)/eco_placed.odb $(BUILD)/eco_leaf.odb $(BUILD)/eco_insert.odb
+	rm -f $(BUILD)/routed.spef $(BUILD)/eco_setup.odb $(BUILD)/eco_hold_slow.odb $(BUILD)/eco_hold_fast.odb $(BUILD)/eco.odb $(BUILD)/eco_placed.odb $(BUILD)/eco_insert.odb
 	rm -f $(BUILD)/final.odb $(BUILD)/final.def $(BUILD)/final.v $(BUILD)/final.gds
 	rm -f $(BUILD)/final.spef $(BUILD)/final_bad.odb $(BUILD)/clock_bad.odb
 

@@ -30,10 +30,7 @@
 #   insert      eco.odb -> eco_placed.odb  SS, func: delay cells in front
 #               of the hold endpoints that the swaps left, placed with
 #               every other cell locked; their nets lose their wires
-#   leaf        eco_placed.odb -> eco_leaf.odb  TT, func: a copy of the
-#               driver of each leaf net whose register clock pins read
-#               more than leaf_limit of slew, for its far sinks
-# The detailed routing of the nets without wires, eco_leaf.odb ->
+# The detailed routing of the delay cells' nets, eco_placed.odb ->
 # eco_insert.odb, is flow/eco_reroute.tcl.
 # The hold steps swap cells on failing hold paths to the next slower
 # flavour (SLVT to LVT to RVT), never a cell of the setup list, and list
@@ -85,7 +82,6 @@ set steps {
     hold_shift {eco_hold_fast.odb eco_hold_shift.odb fast shift}
     hold_shift_slow {eco_hold_shift.odb eco_swaps.odb slow shift}
     insert     {eco.odb           eco_placed.odb    slow func}
-    leaf       {eco_placed.odb    eco_leaf.odb      typical func}
 }
 if {![dict exists $steps $eco_step]} {
     utl::error FLW 133 "ECO_STEP must be one of [dict keys $steps], not $eco_step."
@@ -116,7 +112,7 @@ set block [ord::get_db_block]
 report_corner_slack eco_${eco_step}_in [list $corner]
 report_tns
 set check [expr {$eco_step eq "setup" ? "max" : "min"}]
-if {$eco_step in {insert leaf}} {
+if {$eco_step eq "insert"} {
     route_layers
 }
 report_checks -path_delay $check -format end -group_path_count 12
@@ -466,119 +462,6 @@ if {$eco_step eq "insert"} {
         set net [$block findNet $name]
         if {$net ne "NULL" && [$net getWire] ne "NULL"} {
             odb::dbWire_destroy [$net getWire]
-        }
-    }
-
-} elseif {$eco_step eq "leaf"} {
-
-    # ------------------------------------------------------------------
-    # Leaf: clock slew at the register clock pins, at TT
-    # ------------------------------------------------------------------
-
-    # Sign-off holds every register clock pin to 60 ps of slew at TT. In
-    # run rel3 one hand-off leaf net, clknet_leaf_7_clock_handoff6306_split1
-    # (a BUFx16f SLVT at (86.8, 162.1) um with 30 sinks from y = 140 to
-    # 175.6 um), read 54 to 60.9 ps at the twelve flops of its far end,
-    # four of them over the limit, where run rel2 had read at most 56.6 ps
-    # on the same placement (runs/route.rst, section 29). Its driver is
-    # already the strongest flavour, and the slew comes from the wire. A
-    # leaf net with a register clock pin over leaf_limit at TT on the
-    # routed extraction gets a copy of its driver, fed from the same
-    # input net, for the sinks over far_share of the net's worst slew,
-    # placed at their centre with every other cell locked. The net, the
-    # new net and the input net lose their wires for flow/eco_reroute.tcl.
-    set leaf_limit 55.0
-    set far_share  0.75
-    set pad_sites  2
-    set leaf_nets [dict create]
-    foreach pin [all_registers -clock_pins] {
-        set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
-        if {$slew > $leaf_limit} {
-            set net [get_nets -of_objects $pin]
-            dict set leaf_nets [get_full_name $net] $net
-        }
-    }
-    utl::info FLW 149 [format "%d leaf nets with a register clock pin over %.1f ps of slew at TT." \
-                           [dict size $leaf_nets] $leaf_limit]
-    set copies {}
-    set touched_nets {}
-    foreach name [lsort [dict keys $leaf_nets]] {
-        set sta_net [dict get $leaf_nets $name]
-        set net [sta::sta_to_db_net $sta_net]
-        set driver [$net getFirstOutput]
-        if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
-            utl::error FLW 150 "$name: the leaf net over $leaf_limit ps has no buffer as its driver."
-        }
-        set buffer [$driver getInst]
-        set sinks {}
-        set worst 0.0
-        foreach pin [get_pins -of_objects $sta_net] {
-            if {[get_property $pin direction] ne "input"} {
-                continue
-            }
-            set iterm [sta::sta_to_db_pin $pin]
-            set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
-            lappend sinks [list $iterm $slew]
-            set worst [expr {max($worst, $slew)}]
-        }
-        set far [lmap sink $sinks {expr {[lindex $sink 1] > $far_share * $worst ? [lindex $sink 0] : [continue]}}]
-        if {[llength $far] == [llength $sinks]} {
-            utl::error FLW 151 [format "%s: all %d sinks are over %.0f%% of its worst slew; the net cannot be split in two." \
-                                    $name [llength $sinks] [expr {100.0 * $far_share}]]
-        }
-        set cx 0
-        set cy 0
-        foreach iterm $far {
-            lassign [$iterm getAvgXY] found x y
-            incr cx $x
-            incr cy $y
-        }
-        set cx [expr {$cx / [llength $far]}]
-        set cy [expr {$cy / [llength $far]}]
-        set copy_name eco_leaf_[llength $copies]
-        set input [[$buffer findITerm A] getNet]
-        set copy [odb::dbInst_create $block [$buffer getMaster] $copy_name]
-        set copy_net [odb::dbNet_create $block ${copy_name}_net]
-        $copy_net setSigType CLOCK
-        [$copy findITerm A] connect $input
-        [$copy findITerm Y] connect $copy_net
-        foreach iterm $far {
-            $iterm disconnect
-            $iterm connect $copy_net
-        }
-        $copy setLocation [expr {$cx - [[$buffer getMaster] getWidth] / 2}] $cy
-        $copy setPlacementStatus PLACED
-        lappend copies $copy
-        lappend touched_nets $net $input
-        utl::info FLW 152 [format "%s: %d of %d sinks, %.1f to %.1f ps at TT, to %s (%s) at their centre (%.1f, %.1f) um." \
-                               $name [llength $far] [llength $sinks] [expr {$far_share * $worst}] $worst \
-                               $copy_name [[$buffer getMaster] getName] [expr {$cx / 1000.0}] [expr {$cy / 1000.0}]]
-    }
-    if {[llength $copies] > 0} {
-        global_connect
-        set held {}
-        foreach inst [$block getInsts] {
-            if {[$inst getPlacementStatus] eq "PLACED" && [lsearch -exact $copies $inst] < 0} {
-                $inst setPlacementStatus LOCKED
-                lappend held $inst
-            }
-        }
-        set_placement_padding -instances [get_cells [lmap copy $copies {$copy getName}]] \
-            -left $pad_sites -right $pad_sites
-        detailed_placement
-        foreach inst $held {
-            $inst setPlacementStatus PLACED
-        }
-        check_placement
-        foreach copy $copies {
-            set box [$copy getBBox]
-            utl::info FLW 153 [format "%s placed at (%.3f, %.3f) um." [$copy getName] \
-                                   [expr {[$box xMin] / 1000.0}] [expr {[$box yMin] / 1000.0}]]
-        }
-        foreach net $touched_nets {
-            if {[$net getWire] ne "NULL"} {
-                odb::dbWire_destroy [$net getWire]
-            }
         }
     }
 

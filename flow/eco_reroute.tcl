@@ -1,11 +1,10 @@
 # ======================================================================
 # eco_reroute.tcl
-# Detailed routing of the ECO's delay cells and leaf copies
+# Detailed routing of the ECO's delay cells
 # ======================================================================
 #
-# eco_leaf.odb -> eco_insert.odb: the insert and leaf steps of
-# flow/eco.tcl left the nets of their delay cells and leaf copies without
-# wires; they are routed here, with
+# eco_placed.odb -> eco_insert.odb: the insert step of flow/eco.tcl left
+# the nets of its delay cells without wires; they are routed here, with
 # every other wire kept, together with the nets of any violation that
 # the detailed routing left (reports/route_drc.rpt). The step needs no
 # timing.
@@ -95,9 +94,9 @@ proc neighbour_nets {block boxes radius} {
 }
 
 # The reroute step needs no timing: it routes the nets that the insert
-# and leaf steps left without wires.
+# step left without wires.
 set_thread_count 12
-read_db $build_dir/eco_leaf.odb
+read_db $build_dir/eco_placed.odb
 set block [ord::get_db_block]
 route_layers
 

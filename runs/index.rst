@@ -71,6 +71,9 @@ rel2      092f168      global route, close    +8.9        0            +5.3     
 rel2      092f168      detailed route         -12.8       not kept     -16.9       0         2      38,405
 rel2      df1493f      ECO, reroute           +3.1        0            +4.5        0         0      38,405
 rel2      df1493f      sign-off, routed       +3.0        0            +0.065      0         0      38,405
+rel3      7faa2c5      global route, close    +13.5       0            +5.3        0         none   38,405
+rel3      3c04b13      detailed route         -35.5       not kept     +2.1        0         0      38,405
+rel3      3c04b13      sign-off, routed       +5.45       0            +2.0        0         0      38,405
 ========  ===========  =====================  ==========  ===========  ==========  ========  =====  ============
 
 Runs e64, e32 and e32_nt were made while the flow scripts were being
@@ -93,3 +96,12 @@ stages began. Its detailed-route row is read as run rel1's; the
 sign-off row is sign-off's slack at SS, TT and FF. Sign-off failed on one
 clock pin's slew and on port skew at TT and FF, both from the detoured
 level-1 net of the port hand-off tree.
+
+Run rel3 is the third release run from an empty build folder (route.rst,
+section 29). The clone moved from commit 6244362 to 7faa2c5 and 3c04b13
+before its route stage began; its first sign-off failed on the slew of
+four register clock pins at TT (60.9 ps against 60), and its own clock
+report missed the clk_core and clk_half insertion targets at SS. The
+second pass of the same clone, at commit 77168be, reran the ECO stages
+with a leaf step whose reroute kept 66 violations and was stopped by
+hand; the step was taken out again.

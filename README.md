@@ -29,33 +29,41 @@ levels, faults, record`. The project's own scripts passed as listed in
 the table (runs/route.rst, sections 21 to 24). The README's figures
 come from that run.
 
-Two release runs from an empty build folder did not reach SIGNOFF
+Three release runs from an empty build folder did not reach SIGNOFF
 PASS, so release 1.0 and its v1.0 tag are not made:
 
 - Run rel1 (runs/route.rst, section 25; commit 378a2df) stopped in the
-  ECO's reroute of its 9 delay cells with 16 routing violations that
-  routing the same nets again did not remove. The cells had been put in
-  rows packed with hold buffers beside the M5 straps. Commit 3d85984
-  places each delay cell in a free row gap, padded, at the emptiest spot
-  within 15 um of its endpoint; on run rel1's databases the reroute then
-  ended clean (section 26). Commit df1493f also routes again the nets of
-  any violation that the detailed routing left.
-- Run rel2 (section 27) ran `make signoff SIGNOFF_FLAGS="--record -j
-  12"` on a fresh clone, started at commit 092f168 and moved to commit
-  df1493f before its ECO stages (only the ECO's scripts changed; every
-  stage's stamp matches df1493f, and the sign-off's own checks found all
-  inputs unchanged). Detailed routing left 2 violations, which the ECO
-  reroute cleared with its 7 delay cells in one attempt. Sign-off gave
-  `SIGNOFF FAIL lucknow_ilv (not signed off): 25 passed; failed: clocks,
-  electrical`: setup +3.0 ps and hold +0.065 ps over every mode and
-  corner, routing, DRC, LVS and IR drop passed, but one clock pin read
-  341 ps of slew at SS (limit 320) and port skew read 54.9 ps at TT and
-  63.8 ps at FF (limit 44.4; it passed at SS, where the ECO clock step
-  aims).
-  Both failures come from one net: the global router took the port
-  hand-off tree's level-1 net, which reaches from the middle of the die
-  to its west and east edges, over 570 um (run main8: 357 um), in runs
-  rel1 and rel2 alike.
+  ECO's reroute of its 9 delay cells with 16 routing violations.
+  Commits 3d85984 and df1493f place each delay cell in a free, padded
+  row gap and route again the nets of any violation that detailed
+  routing left (section 26).
+- Run rel2 (section 27; commits 092f168 to df1493f) gave `SIGNOFF FAIL
+  lucknow_ilv (not signed off): 25 passed; failed: clocks, electrical`:
+  port skew 54.9 ps at TT and 63.8 ps at FF (limit 44.4) and one clock
+  pin at 341 ps of slew at SS (limit 320), both from the port hand-off
+  tree's level-1 net. The global router had taken it around the macro
+  field, and the incremental routing of the repair had put it on M4 and
+  M5, below its clock layers (section 28).
+- Run rel3 (section 29) is `make cts` and then `make signoff
+  SIGNOFF_FLAGS="--record -j 12"` on a fresh clone in an empty build
+  folder, started at commit 6244362 and moved to commit 7faa2c5 (every
+  clock trunk net of 20 um or more routed again on its own at the end
+  of each session on the global routes) and then 3c04b13 before its
+  route stage began. Detailed routing ended with 0 violations after 13
+  iterations. Its sign-off at commit 3c04b13 gave `SIGNOFF FAIL
+  lucknow_ilv (not signed off): 26 passed; failed: clocks`: setup +5.45
+  ps and hold +2.0 ps over every mode and corner, electrical, routing,
+  DRC, LVS, IR drop and power passed, port skew at clk_core read 29.0,
+  18.6 and 11.4 ps at SS, TT and FF, and four register clock pins of one
+  hand-off leaf net read 60.9 ps of slew at TT (limit 60). The project's
+  clock report on the extracted database missed two insertion targets at
+  SS (clk_core 373.4 ps against 350 +- 5%, clk_half 397.9 ps against
+  420 +- 5%); the cell report, the scan shift and the four-state run
+  passed.
+  A second pass of the same clone with a leaf step in the ECO (a copy of
+  that net's driver for its far flops) kept 66 routing violations in
+  the ECO's reroute and was stopped by hand; the step was taken out
+  again (section 29).
 
 Against run main7, the clock structure was closed at its causes
 (runs/route.rst, section 21): the port registers of the hand-off group
@@ -119,26 +127,36 @@ the hand-off views of run main8 (`make views`, run by `make signoff`).
 
 Open: nothing in signoff/pending for run main8. Release 1.0 (a tag on
 the commit whose README names it) is still to be made from a `make
-signoff` of a clean checkout; runs rel1 and rel2 did not reach it
-(Status). The next fix is at the cause of run rel2's two failures: the
-level-1 net of the port hand-off tree, whose four loads sit at the west
-edge, the east edge and the south, is one net over the whole die, the
-split step splits clock nets only by load count (more than 16) or a
-1,000 um span, and nothing checks a clock net's global route against
-its pins' span. Weaknesses found and left: OpenROAD gave two different
-results for the tree stage's repair step from the same inputs at a
-pinned thread count (run rel2 matched run main8's count of mirrored
-cells, not its database), so a run from an empty folder does not repeat
-a run built stage by stage; the ECO clock step aims port registers at
-the SS mean alone, and a late wire-dominated branch then stays late at
-TT and FF; the route stage keeps a database that ends with violations
-and leaves them to the ECO reroute; the reroute step reads the routing's
-violation report without it being a stamped input; the write gates'
-clock pins read about 150 ps of slew at TT on the half drive net
+signoff` of a clean checkout; runs rel1 to rel3 did not reach it
+(Status). What is left, from run rel3 (runs/route.rst, section 29): the
+slew of one hand-off leaf net at TT (30 flops over 54 um, within the
+tree stage's limits for the core register and hand-off leaves, 30 sinks
+and 40 um with slabs up to 60 um, which stand because tighter ones
+loaded the lowest trunk level in run main7), and the clk_core and
+clk_half insertion
+at SS, whose trim allowances were measured on run main7's detoured
+trunks. Commit 07b762e sets the allowances from run rel3's drift; tried
+on run rel3's split database through the close step, the clock report
+on the global routes met every insertion target (clk_core 358.7 ps,
+clk_half 422.2, clk_quarter 421.4 at SS) but read core skew 74.7 ps
+against 51.1 before, which leaves less room to the 80 ps target than
+the 70 ps aimed at on the global routes; it has not been through
+detailed routing. The flow at the head of the repository is therefore
+run rel3's except for those allowances. Weaknesses found and left:
+OpenROAD gave two different results for the tree stage's repair step
+from the same inputs at a pinned thread count (runs rel2 and rel3
+differ from cts.odb on); its incremental global routing routes a
+rerouted clock trunk net on the signal layers (section 28; the routing
+of the trunks on their own at the end of each session undoes it, and
+one hand-off net of buffers routes on M4 and M5 even on its own); the
+trunk guides now ignore the signals' congestion, which run rel3's
+detailed routing absorbed; the ECO clock step aims port registers at
+the SS mean alone; the route stage keeps a database that ends with
+violations and leaves them to the ECO reroute; the reroute step reads
+the routing's violation report without it being a stamped input; the
+write gates' clock pins read about 136 ps of slew at TT in run rel3
 (outside sign-off's register clock-pin item; not judged by any check
-here); the trim allowance per group is measured on one run (main7);
-hold at FF keeps 0.9 ps in run main8 and 0.065 ps in run rel2; and core
-skew at FF reads 78.9 ps against 80 in run rel2.
+here); hold at FF keeps 0.9 ps in run main8 and 2.0 ps in run rel3.
 
 The cell count is about 58% above the plan's estimate at the smallest
 table size (runs/synthesis.rst gives the breakdown). The budgets of
@@ -160,7 +178,7 @@ OpenROAD, OpenSTA, Verilator, Icarus Verilog, KLayout, Python 3 and the
 | `make place` | floorplan, power grid, scan, placement |
 | `make report` | timing at SS in func mode and the placed layout picture |
 | `make cts`, `make clock-report` | clock trees with repair, and the clock report at SS and FF on the placement estimate |
-| `make route` | global routing with slew, length and setup repair, the clock trim at SS, hold repair with SS and FF, then FF alone in func mode, then FF and SS in shift mode, a close step that repairs hold and then setup at SS, then detailed routing |
+| `make route` | global routing with slew, length and setup repair (every clock trunk net of 20 um or more routed again on its own at the end of each session on the global routes), the clock trim at SS, hold repair with SS and FF, then FF alone in func mode, then FF and SS in shift mode, a close step that repairs hold and then setup at SS, then detailed routing |
 | `make eco` | ECO on the routed database: faster flavours on failing setup paths at SS, then slower flavours (the launching register included) on hold paths under 4 ps at SS and 2 ps at FF in func and shift mode, replayed on the routed database with every wire kept; delay cells only for an endpoint that still fails, each in a free row gap within 15 um of it, padded two sites each side, then routed together with the nets of any violation that the detailed routing left; a routing that ends with violations routes the nets that they name again, and the nets of the cells around them when an attempt repeats the one before, at most six attempts in all (`make final` starts from it; `FINAL_FROM=eco` stops before the delay cells, `FINAL_FROM=routed` skips the ECO) |
 | `make final` | filler cells, final database, DEF, netlist and GDS |
 | `make clock-report-final`, `make clock-report-bad` | clock report on the extracted routed database; a copy with one SRAM clock late must fail it |
@@ -169,10 +187,12 @@ OpenROAD, OpenSTA, Verilator, Icarus Verilog, KLayout, Python 3 and the
 | `make four-state`, `make scan-shift` | four-state run after reset (in CI), scan shift and capture through every chain (about five minutes, outside CI) |
 
 CI (`.ci/run`, which runs `make ci`) passed on a fresh clone of commit
-3d85984 with an empty HOME ("ci: 7 passed, 0 failed") in 23 min 59 s
-at nice 19 beside run rel2's detailed routing at 12 threads, and on a
-fresh clone of commit 8758dd5 in 21 min 10 s beside run rel1's
-synthesis and placement. The later commits change flow/eco_reroute.tcl,
+3c04b13 with an empty HOME ("ci: 7 passed, 0 failed") in 23 min 55 s
+at nice 19 beside run rel3's detailed routing at 12 threads, and on a
+fresh clone of commit 6244362 in 20 min 57 s on an otherwise idle
+machine. The later commits change flow/route.tcl (trim allowances) and
+flow/eco.tcl, flow/eco_reroute.tcl and the Makefile's ECO stages (a
+step added and taken out again, so that they equal commit 3c04b13's),
 which CI does not run, README.md and runs/.
 
 `ONLY=1` runs a target's own stages on the databases already built,
