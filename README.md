@@ -187,13 +187,10 @@ OpenROAD, OpenSTA, Verilator, Icarus Verilog, KLayout, Python 3 and the
 | `make four-state`, `make scan-shift` | four-state run after reset (in CI), scan shift and capture through every chain (about five minutes, outside CI) |
 
 CI (`.ci/run`, which runs `make ci`) passed on a fresh clone of commit
-3c04b13 with an empty HOME ("ci: 7 passed, 0 failed") in 23 min 55 s
-at nice 19 beside run rel3's detailed routing at 12 threads, and on a
-fresh clone of commit 6244362 in 20 min 57 s on an otherwise idle
-machine. The later commits change flow/route.tcl (trim allowances) and
-flow/eco.tcl, flow/eco_reroute.tcl and the Makefile's ECO stages (a
-step added and taken out again, so that they equal commit 3c04b13's),
-which CI does not run, README.md and runs/.
+db8e16c with an empty HOME ("ci: 7 passed, 0 failed") in 18 min 46 s
+on an otherwise idle machine, and on a fresh clone of commit 3c04b13
+in 23 min 55 s at nice 19 beside run rel3's detailed routing at 12
+threads. The later commits change README.md alone.
 
 `ONLY=1` runs a target's own stages on the databases already built,
 without checking the stages before it.
