@@ -448,8 +448,10 @@ if {$cts_step eq "tree"} {
             [bisect_sinks [lrange $points $cut end] $max_sinks $max_span $max_gap]]
     }
 
-    # rules: {pattern max_sinks max_span} triples, the first whose pattern
-    # matches the leaf net's name applies
+    # rules: {pattern max_sinks max_span max_slab} quadruples, the first
+    # whose pattern matches the leaf net's name applies; a slab keeps up
+    # to max_slab um of half-perimeter, and no gap of more than half of
+    # max_span.
     proc split_leaves {block rules} {
         set splits 0
         set copies 0
@@ -458,7 +460,7 @@ if {$cts_step eq "tree"} {
             if {$driver eq "NULL" || ![is_clock_buffer [$driver getInst]]} {
                 continue
             }
-            foreach {pattern max_sinks max_span} $rules {
+            foreach {pattern max_sinks max_span max_slab} $rules {
                 if {[string match $pattern [$net getName]]} {
                     break
                 }
@@ -505,10 +507,8 @@ if {$cts_step eq "tree"} {
             }
             set input [[$buffer findITerm A] getNet]
             set part 0
-            # Slabs keep up to 1.5 times the span that starts a split, and
-            # no gap of more than half of it.
             set dbu [$block getDbUnitsPerMicron]
-            foreach slab [bisect_sinks $points $max_sinks [expr {1.5 * $max_span * $dbu}] [expr {0.5 * $max_span * $dbu}]] {
+            foreach slab [bisect_sinks $points $max_sinks [expr {$max_slab * $dbu}] [expr {0.5 * $max_span * $dbu}]] {
                 set cx [expr {int([tcl::mathop::+ {*}[lmap point $slab {lindex $point 1}]] / [llength $slab])}]
                 set cy [expr {int([tcl::mathop::+ {*}[lmap point $slab {lindex $point 2}]] / [llength $slab])}]
                 if {$part == 0} {
@@ -550,10 +550,16 @@ if {$cts_step eq "tree"} {
     # (Manhattan), is moved there.
     set leaf_offset_limit 15.0
     set leaves_moved 0
+    # The core register and hand-off slabs keep up to 50 um, not 60 (1.5
+    # times the span): in run rel3 the hand-off slab
+    # clknet_leaf_7_clock_handoff6306_split1 (30 registers over 19.8 by
+    # 35.6 um) kept 55.4 um, and after detailed routing its 4 farthest
+    # clock pins read 60.9 ps of slew at TT against 60. At 50 um, 6 slabs
+    # of rel3's tree (50.6 to 57.1 um) are cut once more.
     split_leaves $block {
-        *clock_root_regs* 30 40.0
-        *clock_handoff*   30 40.0
-        *                 20 24.0
+        *clock_root_regs* 30 40.0 50.0
+        *clock_handoff*   30 40.0 50.0
+        *                 20 24.0 36.0
     }
     global_connect
     detailed_placement

@@ -313,12 +313,18 @@ if {$route_step eq "global"} {
     # clk_half mean at 397.9 ps (420 +- 5%). Each allowance aims the
     # group's mean 1 to 2 ps above its target after the drift; the port
     # hand-off group takes none, since its drift alone puts it 8 ps up.
+    # The core group takes 5, not 1: trimmed from rel3's split routes with
+    # 1, the close step read the clk_core mean at 358.7 ps and core skew
+    # at 74.7 ps at SS (against 372.7 and 51.1 with 19), since the core
+    # group then sits about 35 ps below the hand-off groups. Between those
+    # two reads, 5 puts the mean near 362 ps (limit 367.5) and the skew
+    # near 70 ps (limit 80, which detailed routing moved by 2 ps in rel3).
     set trim_prefix   clock_gtrim
     set trim_count    0
     set trim_buffer   BUFx4_ASAP7_75t_L
     set trim_steps    {driver 28.0 sinks 40.0}
     set trim_allowance {
-        "clk_core 350"     1
+        "clk_core 350"     5
         "clk_core 380"     0
         "clk_core 385"     4
         "clk_half 410"    13
