@@ -74,6 +74,10 @@ rel2      df1493f      sign-off, routed       +3.0        0            +0.065   
 rel3      7faa2c5      global route, close    +13.5       0            +5.3        0         none   38,405
 rel3      3c04b13      detailed route         -35.5       not kept     +2.1        0         0      38,405
 rel3      3c04b13      sign-off, routed       +5.45       0            +2.0        0         0      38,405
+rel4      545f8c1      global route, close    +10.5       0            +5.2        0         none   38,405
+rel4      545f8c1      detailed route         -36.9       not kept     +4.4        0         1      38,405
+rel4      545f8c1      ECO, swaps             +5.2        0            +4.4        0         1      38,405
+rel4b     545f8c1      sign-off, swaps only   +5.15       0            +2.3 FF     0         1      38,405
 ========  ===========  =====================  ==========  ===========  ==========  ========  =====  ============
 
 Runs e64, e32 and e32_nt were made while the flow scripts were being
@@ -105,3 +109,13 @@ report missed the clk_core and clk_half insertion targets at SS. The
 second pass of the same clone, at commit 77168be, reran the ECO stages
 with a leaf step whose reroute kept 66 violations and was stopped by
 hand; the step was taken out again.
+
+Run rel4 is the fourth release run from an empty build folder at commit
+545f8c1 (route.rst, section 30), with no commit pulled during the run.
+Detailed routing left one violation between a signal net and an SRAM
+edge, and the ECO's reroute did not clear it. Its detailed-route row is
+read from the ECO clock step's first timing, on the routed database
+with its extraction. Run rel4b is a copy of run rel4's build folder in
+which the final stage started from the ECO's swaps (``FINAL_FROM=eco``)
+and sign-off ran without ``--record``; it is not a release run, and its
+row gives sign-off's setup at SS and hold at FF.

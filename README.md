@@ -29,7 +29,7 @@ levels, faults, record`. The project's own scripts passed as listed in
 the table (runs/route.rst, sections 21 to 24). The README's figures
 come from that run.
 
-Three release runs from an empty build folder did not reach SIGNOFF
+Four release runs from an empty build folder did not reach SIGNOFF
 PASS, so release 1.0 and its v1.0 tag are not made:
 
 - Run rel1 (runs/route.rst, section 25; commit 378a2df) stopped in the
@@ -64,6 +64,26 @@ PASS, so release 1.0 and its v1.0 tag are not made:
   that net's driver for its far flops) kept 66 routing violations in
   the ECO's reroute and was stopped by hand; the step was taken out
   again (section 29).
+- Run rel4 (section 30) is `make signoff SIGNOFF_FLAGS="--record -j
+  12"` on a fresh clone of commit 545f8c1 in an empty build folder.
+  That commit keeps the core register and hand-off leaf slabs to 50 um
+  (60 before) and sets the core group's trim allowance to 5 ps. On the
+  global routes the clock report met every target (clk_core 361.0 ps,
+  core skew 71.3 ps at SS). Detailed routing ran all 64 iterations and
+  left one M2 spacing violation between net4264 (a buffer driving
+  `addr_in[6]` of banks 0 and 1) and the edge of bank 0. The ECO's
+  reroute did not clear it: two attempts stopped on DRT-1231 at pins
+  far from the net, the next three ended with the same 47 violations,
+  and the sixth and last was stopped by the end of the session.
+  A copy of the build folder, signed off from the ECO's swaps with
+  that violation kept (run rel4b, not a release run), gave `SIGNOFF
+  FAIL lucknow_ilv (not signed off): 26 passed; failed: routing,
+  record`: the one violation, and the wire length against run main8's
+  record, since it ran without `--record`. Clocks passed there (clock
+  slew 35.3 ps at TT, port skew 31.7 / 21.7 / 14.6 ps at SS / TT /
+  FF), with setup +5.15 ps and hold +2.3 ps. The project's clock
+  report on that database met every target at SS (clk_core 360.8 ps,
+  clk_half 415.0, clk_quarter 421.3, core skew 73.0 ps).
 
 Against run main7, the clock structure was closed at its causes
 (runs/route.rst, section 21): the port registers of the hand-off group
@@ -127,36 +147,30 @@ the hand-off views of run main8 (`make views`, run by `make signoff`).
 
 Open: nothing in signoff/pending for run main8. Release 1.0 (a tag on
 the commit whose README names it) is still to be made from a `make
-signoff` of a clean checkout; runs rel1 to rel3 did not reach it
-(Status). What is left, from run rel3 (runs/route.rst, section 29): the
-slew of one hand-off leaf net at TT (30 flops over 54 um, within the
-tree stage's limits for the core register and hand-off leaves, 30 sinks
-and 40 um with slabs up to 60 um, which stand because tighter ones
-loaded the lowest trunk level in run main7), and the clk_core and
-clk_half insertion
-at SS, whose trim allowances were measured on run main7's detoured
-trunks. Commit 07b762e sets the allowances from run rel3's drift; tried
-on run rel3's split database through the close step, the clock report
-on the global routes met every insertion target (clk_core 358.7 ps,
-clk_half 422.2, clk_quarter 421.4 at SS) but read core skew 74.7 ps
-against 51.1 before, which leaves less room to the 80 ps target than
-the 70 ps aimed at on the global routes; it has not been through
-detailed routing. The flow at the head of the repository is therefore
-run rel3's except for those allowances. Weaknesses found and left:
+signoff` of a clean checkout; runs rel1 to rel4 did not reach it
+(Status). What is left, from run rel4 (runs/route.rst, section 30):
+one routing violation that detailed routing leaves after 64
+iterations between a signal net and an SRAM edge, and the ECO's
+reroute, which loses the access points of pins far from the nets that
+it routes again (DRT-1231) and then does not converge. Run rel3's two
+misses (the hand-off leaf's clock slew at TT and the clk_core and
+clk_half insertion at SS) were met in run rel4b, which is not a
+release run. The flow at the head of the repository is run rel4's.
+Weaknesses found and left:
 OpenROAD gave two different results for the tree stage's repair step
 from the same inputs at a pinned thread count (runs rel2 and rel3
 differ from cts.odb on); its incremental global routing routes a
 rerouted clock trunk net on the signal layers (section 28; the routing
 of the trunks on their own at the end of each session undoes it, and
 one hand-off net of buffers routes on M4 and M5 even on its own); the
-trunk guides now ignore the signals' congestion, which run rel3's
-detailed routing absorbed; the ECO clock step aims port registers at
-the SS mean alone; the route stage keeps a database that ends with
-violations and leaves them to the ECO reroute; the reroute step reads
-the routing's violation report without it being a stamped input; the
-write gates' clock pins read about 136 ps of slew at TT in run rel3
-(outside sign-off's register clock-pin item; not judged by any check
-here); hold at FF keeps 0.9 ps in run main8 and 2.0 ps in run rel3.
+trunk guides ignore the signals' congestion; the ECO clock step aims
+port registers at the SS mean alone; the route stage keeps a database
+that ends with violations and leaves them to the ECO reroute; the
+reroute step reads the routing's violation report without it being a
+stamped input; the write gates' clock pins read about 136 to 146 ps of
+slew at TT (outside sign-off's register clock-pin item; not judged by
+any check here); hold at FF keeps 0.9 ps in run main8, 2.0 ps in run
+rel3 and 2.3 ps in run rel4b.
 
 The cell count is about 58% above the plan's estimate at the smallest
 table size (runs/synthesis.rst gives the breakdown). The budgets of
@@ -187,10 +201,10 @@ OpenROAD, OpenSTA, Verilator, Icarus Verilog, KLayout, Python 3 and the
 | `make four-state`, `make scan-shift` | four-state run after reset (in CI), scan shift and capture through every chain (about five minutes, outside CI) |
 
 CI (`.ci/run`, which runs `make ci`) passed on a fresh clone of commit
-db8e16c with an empty HOME ("ci: 7 passed, 0 failed") in 18 min 46 s
-on an otherwise idle machine, and on a fresh clone of commit 3c04b13
-in 23 min 55 s at nice 19 beside run rel3's detailed routing at 12
-threads. The later commits change README.md alone.
+545f8c1 with an empty HOME ("ci: 7 passed, 0 failed") in 22 min 23 s
+at nice 19 beside run rel4's detailed routing at 12 threads, and on a
+fresh clone of commit db8e16c in 18 min 46 s on an otherwise idle
+machine. The later commits change README.md and runs/ alone.
 
 `ONLY=1` runs a target's own stages on the databases already built,
 without checking the stages before it.
