@@ -28,8 +28,8 @@ source flow/clock_trim.tcl
 # corner, which hid 299 hold misses at FF from the repair of run main3
 # and would move the trim (runs/route.rst, section 3).
 set route_step [expr {[info exists ::env(ROUTE_STEP)] ? $::env(ROUTE_STEP) : "global"}]
-if {$route_step ni {global split trim hold hold_fast hold_shift hold_shift_slow close detail}} {
-    utl::error FLW 80 "ROUTE_STEP must be global, split, trim, hold, hold_fast, hold_shift, hold_shift_slow, close or detail, not $route_step."
+if {$route_step ni {global split trim hold hold_fast hold_shift hold_shift_slow close detail trunks}} {
+    utl::error FLW 80 "ROUTE_STEP must be global, split, trim, hold, hold_fast, hold_shift, hold_shift_slow, close, detail or trunks, not $route_step."
 }
 
 # Every repair of timing is followed by one of slew and capacitance, with
@@ -130,17 +130,78 @@ proc pin_tree_length {block net} {
 # gate's clock pin take the signal layers, and so did one hand-off net
 # of buffers alone (clknet_1_0_0_clock_handoff6306, on M4 and M5 at 343
 # um against a pin tree of 373 um). This replaces the
-# guides in the database only, so it comes last in a session, after the
-# parasitics that the session uses and before write_db.
-proc route_trunks_alone {block min_span ratio} {
+# guides in the database only, so it runs on each stage's written
+# database, in a session of its own (route_trunks_in_session below).
+#
+# Routed together, the trunks still compete for M6 and M7 near the tree
+# roots, and a trunk of buffers alone can come out on M4 and M5 in one
+# session and on M6 and M7 in the next. In run rel6 the clk_core drive
+# net (clock_core_drive6310, from the root at the south edge to the
+# roots of the core register and hand-off trees) ran 122 um on M5 after
+# the repair and split steps and on M6 and M7 from the trim step on. The
+# trim read the core register leaves on the M5 route, 25 ps later than
+# rel5's (356.4 against 330.3 ps in the mean) and gave them no trim
+# buffer; the clock report on the close step's database read core skew
+# at 88.8 ps at SS (limit 80), with the net back on M6 and M7
+# (runs/route.rst, section 32). A route of one net alone depends on its
+# pins and the obstructions only, so every trunk that the joint route
+# leaves with more than low_limit um of guides on M2 to M5 is routed
+# once more by itself. On rel6's repaired routes 32 of 56 such trunks,
+# the drive net among them, came out on M6 and M7, and their length on
+# M2 to M5 fell from 3,834 to 2,283 um (four of the rest took a little
+# more); the split step on them gave 34 of 57 and 3,097 to 1,559 um. The
+# rest keep the router's own layer choice, as above.
+proc low_layer_length {block net} {
+    set length 0
+    foreach guide [$net getGuides] {
+        if {[[$guide getLayer] getName] ni {M2 M3 M4 M5}} {
+            continue
+        }
+        set box [$guide getBox]
+        incr length [expr {max([$box dx], [$box dy]) - min([$box dx], [$box dy])}]
+    }
+    return [expr {double($length) / [$block getDbUnitsPerMicron]}]
+}
+
+proc route_low_trunks_singly {block nets low_limit} {
+    set low {}
+    foreach net $nets {
+        set length [low_layer_length $block $net]
+        if {$length > $low_limit} {
+            lappend low [list $net $length]
+        }
+    }
+    set before 0.0
+    set after 0.0
+    set lifted 0
+    foreach item $low {
+        lassign $item net length
+        grt::add_net_to_route $net
+        global_route -congestion_iterations 100
+        set routed [low_layer_length $block $net]
+        set before [expr {$before + $length}]
+        set after [expr {$after + $routed}]
+        if {$routed <= $low_limit} {
+            incr lifted
+        }
+    }
+    utl::info FLW 151 [format "%d clock trunk nets had more than %.0f um of guides on M2 to M5, %.0f um in all; routed one by one, %d came off and %.0f um stay." \
+        [llength $low] $low_limit $before $lifted $after]
+}
+
+proc long_trunks {block min_span} {
     set nets {}
-    set before {}
     foreach net [clock_trunk_nets $block] {
         if {[net_span $block $net] >= $min_span} {
             lappend nets $net
-            lappend before [guide_length $block $net]
         }
     }
+    return $nets
+}
+
+proc route_trunks_alone {block min_span ratio} {
+    set nets [long_trunks $block $min_span]
+    set before [lmap net $nets {guide_length $block $net}]
     if {[llength $nets] == 0} {
         utl::info FLW 146 "No clock trunk net spans $min_span um or more."
         return
@@ -171,6 +232,32 @@ proc route_trunks_alone {block min_span ratio} {
     }
     utl::info FLW 148 [format "%d clock trunk nets routed on their own: %.0f um of guides before, %.0f um after, pin trees %.0f um; %d changed by more than a tenth, %d still longer than %.2f times their pin tree." \
         [llength $nets] $total_before $total_after $total_tree $changed $long $ratio]
+}
+
+# The trunk routes of a stage's database, in two sessions of their own
+# (ROUTE_STEP=trunks), each of which reads the database, routes and
+# writes it again: the trunks together, then the low ones one by one. A
+# global route after the joint one, in the same session, ended with a
+# segmentation fault in the router's net reading (GlobalRouter::findNets),
+# both in the split step's session and in a session that had only read
+# the split step's database; routes of single nets one after another in
+# a session that had only read it did not (runs/route.rst, section 32).
+proc route_trunks_in_session {odb} {
+    set step $::env(ROUTE_STEP)
+    set ::env(ROUTE_STEP) trunks
+    set ::env(TRUNK_ODB) $odb
+    foreach phase {together singly} {
+        set ::env(TRUNK_PHASE) $phase
+        set failed [catch {exec openroad -no_splash -exit -threads 12 flow/route.tcl >@ stdout 2>@ stderr} message]
+        if {$failed} {
+            break
+        }
+    }
+    set ::env(ROUTE_STEP) $step
+    unset ::env(TRUNK_ODB) ::env(TRUNK_PHASE)
+    if {$failed} {
+        utl::error FLW 152 "The trunk routing session ($phase) on $odb failed: $message"
+    }
 }
 
 # ----------------------------------------------------------------------
@@ -234,7 +321,24 @@ proc macro_pin_edge_halos {block width} {
 # before).
 set_thread_count 12
 
-if {$route_step eq "global"} {
+if {$route_step eq "trunks"} {
+
+    # The trunk routes of one stage's database (route_trunks_in_session)
+    load_design $::env(TRUNK_ODB) {slow}
+    route_layers
+    set_propagated_clock [all_clocks]
+    set block [ord::get_db_block]
+    if {![grt::have_routes]} {
+        utl::error FLW 153 "$::env(TRUNK_ODB) holds no global routes."
+    }
+    switch $::env(TRUNK_PHASE) {
+        together { route_trunks_alone $block 20.0 1.1 }
+        singly   { route_low_trunks_singly $block [long_trunks $block 20.0] 5.0 }
+        default  { utl::error FLW 154 "TRUNK_PHASE must be together or singly, not $::env(TRUNK_PHASE)." }
+    }
+    write_db $build_dir/$::env(TRUNK_ODB)
+
+} elseif {$route_step eq "global"} {
 
     load_design cts.odb {slow}
     set_propagated_clock [all_clocks]
@@ -306,8 +410,8 @@ if {$route_step eq "global"} {
     estimate_parasitics -global_routing
     report_corner_slack grepair {slow}
     report_tns
-    route_trunks_alone $block 20.0 1.1
     write_db $build_dir/grt_repair.odb
+    route_trunks_in_session grt_repair.odb
 
 } elseif {$route_step eq "split"} {
 
@@ -338,8 +442,8 @@ if {$route_step eq "global"} {
     global_route -end_incremental
     estimate_parasitics -global_routing
     report_corner_slack gsplit {slow}
-    route_trunks_alone $block 20.0 1.1
     write_db $build_dir/grt_split.odb
+    route_trunks_in_session grt_split.odb
 
 } elseif {$route_step eq "trim"} {
 
@@ -440,8 +544,8 @@ if {$route_step eq "global"} {
     repair_antennas
     check_antennas
 
-    route_trunks_alone $block 20.0 1.1
     write_db $build_dir/grt.odb
+    route_trunks_in_session grt.odb
 
 } elseif {$route_step in {hold hold_fast hold_shift hold_shift_slow close}} {
 
@@ -525,8 +629,8 @@ if {$route_step eq "global"} {
         report_checks -path_delay max -format end -group_path_count 20
         report_checks -path_delay min -format end -group_path_count 20
     }
-    route_trunks_alone $block 20.0 1.1
     write_db $build_dir/$output
+    route_trunks_in_session $output
 
 } else {
 
