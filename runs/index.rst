@@ -80,6 +80,7 @@ rel4      545f8c1      ECO, swaps             +5.2        0            +4.4     
 rel4b     545f8c1      sign-off, swaps only   +5.15       0            +2.3 FF     0         1      38,405
 rel5      c76d1d6      global route, close    +10.1       0            +5.3        0         none   38,405
 rel5      c76d1d6      detailed route, stop   not run     not run      not run     0         10     38,405
+rel6      34c9c13      global route, close    +10.4       0            +5.9        0         none   38,405
 ========  ===========  =====================  ==========  ===========  ==========  ========  =====  ============
 
 Runs e64, e32 and e32_nt were made while the flow scripts were being
@@ -124,7 +125,13 @@ row gives sign-off's setup at SS and hold at FF.
 
 Run rel5 is the fifth release run from an empty build folder at commit
 c76d1d6 (route.rst, section 31), with no commit pulled during the run.
-It was still in detailed routing, after iteration 50, when this record
-was written, and the end of the session stops it; its detailed-route
-row gives the violation count of iteration 50, and no timing was run
-on it.
+The end of the session stopped it in iteration 53 of detailed
+routing; its detailed-route row gives the violation count of iteration
+50 (iterations 51 and 52 also left 10), and no timing was run on it.
+
+Run rel6 is the sixth release run from an empty build folder at commit
+34c9c13 (route.rst, section 32). The project's clock report on its
+close step's global routes missed core skew (88.8 ps against 80 at
+SS), since the trim had read the core register leaves through a
+clk_core drive net that the later steps routed on other layers; it
+was stopped by hand in the first iteration of detailed routing.

@@ -29,7 +29,7 @@ levels, faults, record`. The project's own scripts passed as listed in
 the table (runs/route.rst, sections 21 to 24). The README's figures
 come from that run.
 
-Five release runs from an empty build folder did not reach SIGNOFF
+Six release runs from an empty build folder did not reach SIGNOFF
 PASS, so release 1.0 and its v1.0 tag are not made:
 
 - Run rel1 (runs/route.rst, section 25; commit 378a2df) stopped in the
@@ -93,9 +93,20 @@ PASS, so release 1.0 and its v1.0 tag are not made:
   On the global routes the close step gave setup +10.1 ps and hold +5.3
   ps at SS, and the clock report met every target (clk_core 361.3 ps,
   core skew 71.8 ps at SS and 31.1 ps at FF). Detailed routing converged
-  slowly: it stood at 10 violations after iteration 50, 245 minutes
-  in, when this README was written, and the end of the session stops
-  the run, so it has no routed database, ECO or sign-off.
+  slowly: it stood at 10 violations from iteration 43 to 52, and the
+  end of the session stopped it in iteration 53, 245 minutes in, so it
+  has no routed database, ECO or sign-off.
+- Run rel6 (section 32) is the same on a fresh clone of commit 34c9c13.
+  The project's clock report on its close step's global routes missed
+  core skew: 88.8 ps at SS against 80 (clk_core 339.1 ps). The trim had
+  read the core register leaves through the clk_core drive net while
+  the joint routing of the trunks had it 122 um on M5, 25 ps later than
+  on M6 and M7, where every later step had it, so it gave them no trim
+  buffer. The run was stopped by hand at the start of detailed routing.
+  Commit 1c155d7 routes each step's trunks in sessions of their own, and
+  every trunk that the joint route leaves with more than 5 um on M2 to
+  M5 again alone, which depends on its pins only (on rel6's split step,
+  34 of 57 such trunks came off M2 to M5, the drive net among them).
 
 Against run main7, the clock structure was closed at its causes
 (runs/route.rst, section 21): the port registers of the hand-off group
@@ -185,10 +196,13 @@ OpenROAD gave two different results for the tree stage's repair step
 from the same inputs at a pinned thread count (runs rel2 and rel3
 differ from cts.odb on, and runs rel4 and rel5 by 2 of some 31,600
 cells that its detailed placement mirrors); its incremental global
-routing routes a rerouted clock trunk net on the signal layers (section 28; the routing
-of the trunks on their own at the end of each session undoes it, and
-one hand-off net of buffers routes on M4 and M5 even on its own); the
-trunk guides ignore the signals' congestion; the ECO clock step aims
+routing routes a rerouted clock trunk net on the signal layers (section
+28), and the joint routing of the trunks leaves some on M4 and M5 as
+well, from one step to the next (section 32); routed alone, 23 of the
+57 such trunks of run rel6's split step still keep more than 5 um on
+M2 to M5 (1,559 um in all), the hand-off net
+clknet_1_0_0_clock_handoff6306 among them, and what decides their
+layers was not found; the trunk guides ignore the signals' congestion; the ECO clock step aims
 port registers at the SS mean alone; the route stage keeps a database
 that ends with violations and leaves them to the ECO reroute; the
 reroute step reads the routing's violation report without it being a
@@ -217,7 +231,7 @@ OpenROAD, OpenSTA, Verilator, Icarus Verilog, KLayout, Python 3 and the
 | `make place` | floorplan, power grid, scan, placement |
 | `make report` | timing at SS in func mode and the placed layout picture |
 | `make cts`, `make clock-report` | clock trees with repair, and the clock report at SS and FF on the placement estimate |
-| `make route` | global routing with slew, length and setup repair (every clock trunk net of 20 um or more routed again on its own at the end of each session on the global routes), the clock trim at SS, hold repair with SS and FF, then FF alone in func mode, then FF and SS in shift mode, a close step that repairs hold and then setup at SS, then detailed routing |
+| `make route` | global routing with slew, length and setup repair (after each step, in sessions of their own, every clock trunk net of 20 um or more routed again without the signal nets, and each that still runs more than 5 um on M2 to M5 routed alone), the clock trim at SS, hold repair with SS and FF, then FF alone in func mode, then FF and SS in shift mode, a close step that repairs hold and then setup at SS, then detailed routing |
 | `make eco` | ECO on the routed database: faster flavours on failing setup paths at SS, then slower flavours (the launching register included) on hold paths under 4 ps at SS and 2 ps at FF in func and shift mode, replayed on the routed database with every wire kept; delay cells only for an endpoint that still fails, each in a free row gap within 15 um of it, padded two sites each side, then routed together with the nets of any violation that the detailed routing left; a routing that ends with violations routes the nets that they name again, and the nets of the cells around them when an attempt repeats the one before, at most six attempts in all (`make final` starts from it; `FINAL_FROM=eco` stops before the delay cells, `FINAL_FROM=routed` skips the ECO) |
 | `make final` | filler cells, final database, DEF, netlist and GDS |
 | `make clock-report-final`, `make clock-report-bad` | clock report on the extracted routed database; a copy with one SRAM clock late must fail it |
