@@ -81,6 +81,8 @@ rel4b     545f8c1      sign-off, swaps only   +5.15       0            +2.3 FF  
 rel5      c76d1d6      global route, close    +10.1       0            +5.3        0         none   38,405
 rel5      c76d1d6      detailed route, stop   not run     not run      not run     0         10     38,405
 rel6      34c9c13      global route, close    +10.4       0            +5.9        0         none   38,405
+rel7      1c155d7      global route, close    +10.2       0            +7.4        0         none   38,405
+rel7      1c155d7      detailed route, stop   not run     not run      not run     0         1      38,405
 ========  ===========  =====================  ==========  ===========  ==========  ========  =====  ============
 
 Runs e64, e32 and e32_nt were made while the flow scripts were being
@@ -135,3 +137,11 @@ close step's global routes missed core skew (88.8 ps against 80 at
 SS), since the trim had read the core register leaves through a
 clk_core drive net that the later steps routed on other layers; it
 was stopped by hand in the first iteration of detailed routing.
+
+Run rel7 is the seventh release run from an empty build folder at
+commit 1c155d7 (route.rst, section 32), with no commit pulled during
+the run. Its close step met every clock target of the project's clock
+report on the global routes. Detailed routing kept one violation from
+iteration 35 to 45, and the run was stopped in it when the session had
+to end; its detailed-route row gives the violation count of iteration
+45, and no timing was run on it.

@@ -29,7 +29,7 @@ levels, faults, record`. The project's own scripts passed as listed in
 the table (runs/route.rst, sections 21 to 24). The README's figures
 come from that run.
 
-Six release runs from an empty build folder did not reach SIGNOFF
+Seven release runs from an empty build folder did not reach SIGNOFF
 PASS, so release 1.0 and its v1.0 tag are not made:
 
 - Run rel1 (runs/route.rst, section 25; commit 378a2df) stopped in the
@@ -107,6 +107,15 @@ PASS, so release 1.0 and its v1.0 tag are not made:
   every trunk that the joint route leaves with more than 5 um on M2 to
   M5 again alone, which depends on its pins only (on rel6's split step,
   34 of 57 such trunks came off M2 to M5, the drive net among them).
+- Run rel7 (section 32) is the same on a fresh clone of commit 1c155d7.
+  On the global routes the close step gave setup +10.2 ps and hold +7.4
+  ps at SS, and the clock report met every target (clk_core 361.3 ps,
+  core skew 71.5 ps at SS and 30.8 ps at FF, cross-ratio groups at most
+  49.5 ps). Detailed routing went from 63,142 violations to 1 by
+  iteration 35 and kept that one, an M2 short between two hold-buffer
+  nets at the west edge, where cells cover 96% of the area around it,
+  through iteration 45; the session had to end before iteration 64, so
+  the run has no routed database, ECO or sign-off.
 
 Against run main7, the clock structure was closed at its causes
 (runs/route.rst, section 21): the port registers of the hand-off group
@@ -170,21 +179,19 @@ the hand-off views of run main8 (`make views`, run by `make signoff`).
 
 Open: nothing in signoff/pending for run main8. Release 1.0 (a tag on
 the commit whose README names it) is still to be made from a `make
-signoff` of a clean checkout; runs rel1 to rel5 did not reach it
-(Status). What is left, from runs rel4 and rel5 (runs/route.rst,
-sections 30 and 31): detailed routing takes from 88 minutes (run rel3)
-to more than 245 (run rel5) on flows that differ little, and a run
-needs about 55 minutes before it and about an hour after it, so one
-release run barely fits a working session; the ECO's reroute loses the access
-points of pins far from the nets that it routes again (DRT-1231) and
-then does not converge, and `pin_access` on run rel4's ECO database
-moved none of the stored access points, so the cause lies elsewhere.
-Commit c76d1d6 takes on run rel4's violation at bank 0's edge at its
-cause, on the global routes (in a probe on run rel4's tree, the M3
-guides in the gcell column across that edge fell from 844 to 324 um);
-no detailed routing with it has ended yet. The flow at the head of the repository is run rel5's, with a
-violation report every fourth iteration of detailed routing and
-corrected comments.
+signoff` of a clean checkout; runs rel1 to rel7 did not reach it
+(Status). What is left (runs/route.rst, sections 30 to 32): a release
+run needs about 50 minutes before detailed routing, from 88 minutes
+(run rel3) to more than 245 (run rel5) in it, and about an hour after
+it, so it barely fits a working session and must start in its first
+minutes; in run rel7 it converged to one violation at the west edge,
+in the densest cells of the die (hold buffers in front of the ingress
+registers; 12,982 cells named hold* in all), and the next step is to take that density
+on at placement; the ECO's reroute loses the access points of pins far
+from the nets that it routes again (DRT-1231) and then does not
+converge, and `pin_access` on run rel4's ECO database moved none of the
+stored access points, so the cause lies elsewhere. The flow at the head
+of the repository is run rel7's.
 Weaknesses found and left:
 the clock trunk spacing rule has never applied (flow/route.tcl writes
 `create_ndr -spacing {M6:0.064 M7:0.064}`, which the command reads as
@@ -240,11 +247,11 @@ OpenROAD, OpenSTA, Verilator, Icarus Verilog, KLayout, Python 3 and the
 | `make four-state`, `make scan-shift` | four-state run after reset (in CI), scan shift and capture through every chain (about five minutes, outside CI) |
 
 CI (`.ci/run`, which runs `make ci`) passed on fresh clones with an
-empty HOME ("ci: 7 passed, 0 failed"): of commit 8fbdd5a in 16 min 27 s
-and of commit c76d1d6 in 16 min 10 s, each at nice 19 beside run rel5's
-detailed routing at 12 threads, and of commit db8e16c in 18 min 46 s on
-an otherwise idle machine. The later commits change README.md and runs/
-alone.
+empty HOME ("ci: 7 passed, 0 failed"): of commit e297a76 in 20 min 6 s
+at nice 19 beside run rel7's detailed routing at 12 threads, of commits
+8fbdd5a and c76d1d6 in 16 min 27 s and 16 min 10 s beside run rel5's,
+and of commit db8e16c in 18 min 46 s on an otherwise idle machine. The
+later commits change README.md and runs/ alone.
 
 `ONLY=1` runs a target's own stages on the databases already built,
 without checking the stages before it.
