@@ -68,6 +68,19 @@ set dont_use_cells {
     INV*_ASAP7_75t_SL
 }
 
+# The kit's delay cells, barred above with every *xp* cell, are let in
+# for the hold repairs alone (flow/cts.tcl, flow/route.tcl). With
+# BUFx2_ASAP7_75t_R as the only hold buffer, run rel7 held 12,982 hold
+# cells; at the west edge they brought the cells to 93% of the area of
+# the densest 10 um bins, where detailed routing kept its last violation
+# from iteration 35 on. On rel7's tree, the tree stage's hold repair with
+# these cells reported 932 hold buffers inserted against 9,517, the
+# database then held 4,724 cells named hold* (all but two HB4xp67)
+# against 12,186, and the densest 10 um bin fell from 93% to 79%; setup
+# at SS after it read -6.0 ps against -32.5 (runs/route.rst, section
+# 32).
+set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+
 set flop_cell      DFFHQNx1_ASAP7_75t_L
 set scan_flop_cell SDFHx1_ASAP7_75t_L
 set tie_high_cell  {TIEHIx1_ASAP7_75t_L H}

@@ -819,9 +819,11 @@ repair_timing -setup -repair_tns 100 -max_passes 4
 
 # Hold buffers are capped at a fifth of the cells. A cap that is reached
 # leaves the rest of the misses in the report instead of stopping the run.
+unset_dont_use $hold_cells
 if {[catch {repair_timing -hold -hold_margin 5 -max_buffer_percent 20} message]} {
     utl::warn FLW 65 "Hold repair stopped: $message"
 }
+set_dont_use $hold_cells
 detailed_placement
 optimize_mirroring
 check_placement -verbose

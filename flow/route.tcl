@@ -599,9 +599,11 @@ if {$route_step eq "trunks"} {
 
     global_route -start_incremental
     set margins [expr {$route_step eq "hold" ? "-setup_margin 10" : ""}]
+    unset_dont_use $hold_cells
     if {[catch {repair_timing -hold -hold_margin $hold_margin {*}$margins -max_buffer_percent 10} message]} {
         utl::warn FLW 82 "Hold repair stopped: $message"
     }
+    set_dont_use $hold_cells
     # The shift steps leave slew and wire length to the func steps. In
     # run main6 the cut in shift mode found 170 nets that the func step
     # before it had not cut, and the incremental routing of its 247
