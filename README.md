@@ -186,12 +186,16 @@ run needs about 50 minutes before detailed routing, from 88 minutes
 it, so it barely fits a working session and must start in its first
 minutes; in run rel7 it converged to one violation at the west edge,
 in the densest cells of the die (hold buffers in front of the ingress
-registers; 12,982 cells named hold* in all), and the next step is to take that density
-on at placement; the ECO's reroute loses the access points of pins far
+registers; 12,982 cells named hold* in all, every one a BUFx2), and
+commit c247b37 takes that density on at its cause: the hold repairs may
+use the kit's delay cells, which on rel7's tree left 4,724 hold cells
+and the densest bin at 79% of its area against 93%, judged on the tree
+stage alone; the ECO's reroute loses the access points of pins far
 from the nets that it routes again (DRT-1231) and then does not
 converge, and `pin_access` on run rel4's ECO database moved none of the
 stored access points, so the cause lies elsewhere. The flow at the head
-of the repository is run rel7's.
+of the repository is run rel7's with commit c247b37, which no run has
+taken past the tree stage yet.
 Weaknesses found and left:
 the clock trunk spacing rule has never applied (flow/route.tcl writes
 `create_ndr -spacing {M6:0.064 M7:0.064}`, which the command reads as
