@@ -142,6 +142,7 @@ Run rel7 is the seventh release run from an empty build folder at
 commit 1c155d7 (route.rst, section 32), with no commit pulled during
 the run. Its close step met every clock target of the project's clock
 report on the global routes. Detailed routing kept one violation from
-iteration 35 to 45, and the run was stopped in it when the session had
-to end; its detailed-route row gives the violation count of iteration
-45, and no timing was run on it.
+iteration 35 to 50 and was stopped by hand in iteration 51, since the
+run could not reach sign-off within the session; its detailed-route row
+gives the violation count of iteration 50, and no timing was run on
+it.

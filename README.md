@@ -114,8 +114,9 @@ PASS, so release 1.0 and its v1.0 tag are not made:
   49.5 ps). Detailed routing went from 63,142 violations to 1 by
   iteration 35 and kept that one, an M2 short between two hold-buffer
   nets at the west edge, where cells cover 96% of the area around it,
-  through iteration 45; the session had to end before iteration 64, so
-  the run has no routed database, ECO or sign-off.
+  through iteration 50; it could not reach sign-off within the session
+  and was stopped by hand in iteration 51, so it has no routed
+  database, ECO or sign-off.
 
 Against run main7, the clock structure was closed at its causes
 (runs/route.rst, section 21): the port registers of the hand-off group
@@ -188,14 +189,16 @@ minutes; in run rel7 it converged to one violation at the west edge,
 in the densest cells of the die (hold buffers in front of the ingress
 registers; 12,982 cells named hold* in all, every one a BUFx2), and
 commit c247b37 takes that density on at its cause: the hold repairs may
-use the kit's delay cells, which on rel7's tree left 4,724 hold cells
-and the densest bin at 79% of its area against 93%, judged on the tree
-stage alone; the ECO's reroute loses the access points of pins far
+use the kit's delay cells, which on rel7's tree left 5,248 hold cells
+and the densest bin at 82% of its area against 93% on the close step's
+global routes, with no overflow, setup +11.0 ps and hold +6.7 ps at SS
+and every clock target met (core skew 75.3 ps), in a probe that stopped
+before detailed routing; the ECO's reroute loses the access points of pins far
 from the nets that it routes again (DRT-1231) and then does not
 converge, and `pin_access` on run rel4's ECO database moved none of the
 stored access points, so the cause lies elsewhere. The flow at the head
 of the repository is run rel7's with commit c247b37, which no run has
-taken past the tree stage yet.
+taken through detailed routing yet.
 Weaknesses found and left:
 the clock trunk spacing rule has never applied (flow/route.tcl writes
 `create_ndr -spacing {M6:0.064 M7:0.064}`, which the command reads as
@@ -251,8 +254,9 @@ OpenROAD, OpenSTA, Verilator, Icarus Verilog, KLayout, Python 3 and the
 | `make four-state`, `make scan-shift` | four-state run after reset (in CI), scan shift and capture through every chain (about five minutes, outside CI) |
 
 CI (`.ci/run`, which runs `make ci`) passed on fresh clones with an
-empty HOME ("ci: 7 passed, 0 failed"): of commit e297a76 in 20 min 6 s
-at nice 19 beside run rel7's detailed routing at 12 threads, of commits
+empty HOME ("ci: 7 passed, 0 failed"): of commit aa167cb in 17 min 9 s
+at nice 19 beside a probe's global routing at 12 threads, of commit
+e297a76 in 20 min 6 s beside run rel7's detailed routing, of commits
 8fbdd5a and c76d1d6 in 16 min 27 s and 16 min 10 s beside run rel5's,
 and of commit db8e16c in 18 min 46 s on an otherwise idle machine. The
 later commits change README.md and runs/ alone.
