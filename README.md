@@ -187,7 +187,7 @@ run needs about 50 minutes before detailed routing, from 88 minutes
 it, so it barely fits a working session and must start in its first
 minutes; in run rel7 it converged to one violation at the west edge,
 in the densest cells of the die (hold buffers in front of the ingress
-registers; 12,982 cells named hold* in all, every one a BUFx2), and
+registers; 12,982 cells named hold* in all, all but one a BUFx2), and
 commit c247b37 takes that density on at its cause: the hold repairs may
 use the kit's delay cells, which on rel7's tree left 5,248 hold cells
 and the densest bin at 82% of its area against 93% on the close step's
@@ -245,7 +245,7 @@ OpenROAD, OpenSTA, Verilator, Icarus Verilog, KLayout, Python 3 and the
 | `make place` | floorplan, power grid, scan, placement |
 | `make report` | timing at SS in func mode and the placed layout picture |
 | `make cts`, `make clock-report` | clock trees with repair, and the clock report at SS and FF on the placement estimate |
-| `make route` | global routing with slew, length and setup repair (after each step, in sessions of their own, every clock trunk net of 20 um or more routed again without the signal nets, and each that still runs more than 5 um on M2 to M5 routed alone), the clock trim at SS, hold repair with SS and FF, then FF alone in func mode, then FF and SS in shift mode, a close step that repairs hold and then setup at SS, then detailed routing |
+| `make route` | global routing with slew, length and setup repair (after each step, in sessions of their own, every clock trunk net of 20 um or more routed again without the signal nets, and each that still runs more than 5 um on M2 to M5 routed alone), the clock trim at SS, hold repair (which may use the kit's delay cells) with SS and FF, then FF alone in func mode, then FF and SS in shift mode, a close step that repairs hold and then setup at SS, then detailed routing |
 | `make eco` | ECO on the routed database: faster flavours on failing setup paths at SS, then slower flavours (the launching register included) on hold paths under 4 ps at SS and 2 ps at FF in func and shift mode, replayed on the routed database with every wire kept; delay cells only for an endpoint that still fails, each in a free row gap within 15 um of it, padded two sites each side, then routed together with the nets of any violation that the detailed routing left; a routing that ends with violations routes the nets that they name again, and the nets of the cells around them when an attempt repeats the one before, at most six attempts in all (`make final` starts from it; `FINAL_FROM=eco` stops before the delay cells, `FINAL_FROM=routed` skips the ECO) |
 | `make final` | filler cells, final database, DEF, netlist and GDS |
 | `make clock-report-final`, `make clock-report-bad` | clock report on the extracted routed database; a copy with one SRAM clock late must fail it |
