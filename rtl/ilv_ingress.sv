@@ -7,6 +7,7 @@ module ilv_ingress (
     input  logic                clk_core,
     input  logic                reset_core,
     input  logic                reset_data,
+    input  logic                data_stop,
     input  logic [1:0]          phase,
 
     input  logic                enc_valid,
@@ -232,12 +233,24 @@ module ilv_ingress (
         end
     end
 
+    // data_stop clears the port register from the cycle after the pin
+    // synchronizer falls and in every cycle of reset_data, so no word is
+    // taken while the ingress or the configuration queue is in reset.
     always_ff @(posedge clk_core) begin
-        if (reset_data) begin
+        if (reset_data || data_stop) begin
             enc_ready <= 1'b0;
         end else begin
             enc_ready <= !(table_hold_next || reset_hold_next || queue_full_next);
         end
     end
+
+    // ==================================================================
+    // Assertions
+    // ==================================================================
+
+    // No word is taken while the ingress is in reset
+    no_take_in_reset: assert property (
+        @(posedge clk_core) !(enc_ready && reset_data)
+    );
 
 endmodule

@@ -6,6 +6,7 @@
 module ilv_level_router (
     input  logic             clk_core,
     input  logic             reset_data,
+    input  logic             data_stop,
     input  logic [1:0]       phase,
 
     input  logic             rotated_valid,
@@ -73,8 +74,10 @@ module ilv_level_router (
     end
 
     // Output registers
+    // data_stop clears map_valid in every cycle of reset_data and from the
+    // cycle after the pin synchronizer falls.
     always_ff @(posedge clk_core) begin
-        if (reset_data) begin
+        if (reset_data || data_stop) begin
             map_valid <= 1'b0;
             map_first <= 1'b0;
         end else begin
@@ -90,6 +93,11 @@ module ilv_level_router (
     // ==================================================================
     // Assertions
     // ==================================================================
+
+    // No symbol leaves while the datapath is in reset
+    no_symbol_in_reset: assert property (
+        @(posedge clk_core) !(map_valid && reset_data)
+    );
 
     // Frames never meet at the output
     frames_apart: assert property (

@@ -13,7 +13,9 @@ module ilv_reset (
     output logic       reset_data,
     output logic       reset_half,
     output logic       reset_quarter,
-    output logic       reset_busy
+    output logic       reset_busy,
+    output logic       core_stop,
+    output logic       data_stop
 );
 
     // Pin synchronizer
@@ -78,6 +80,15 @@ module ilv_reset (
             datapath_second <= 1'b1;
         end
     end
+
+    // Port stops
+    // A port register cleared by a stop is 0 in every cycle of the reset
+    // behind it: the stop is 1 from the cycle after the synchronizer output
+    // falls and in the cycle before each cycle of the domain reset. The
+    // pin reset register follows the synchronizer output one cycle later
+    // and domain_next holds from then on, so the stop has no gap.
+    assign core_stop = !pin_released || domain_next;
+    assign data_stop = core_stop || datapath_next;
 
     // Domain resets
     always_ff @(posedge clock_root) begin

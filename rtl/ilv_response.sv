@@ -8,6 +8,7 @@ module ilv_response (
     input  logic                 clock_quarter,
     input  logic                 reset_core,
     input  logic                 reset_quarter,
+    input  logic                 core_stop,
 
     input  logic                 response_push,
     input  logic [2:0]           response_length,
@@ -117,13 +118,19 @@ module ilv_response (
     // Port registers
     // ==================================================================
 
+    // core_stop clears the valid register from the cycle after the pin
+    // synchronizer falls and in every cycle of reset_core, so no word
+    // leaves while the response unit is in reset.
     always_ff @(posedge clock_root) begin
         if (reset_core) begin
             rsp_valid       <= 1'b0;
             rsp_last        <= 1'b0;
             release_pointer <= 4'd0;
         end else begin
-            if (port_load) begin
+            if (core_stop) begin
+                rsp_valid <= 1'b0;
+                rsp_last  <= 1'b0;
+            end else if (port_load) begin
                 rsp_valid <= handoff_valid;
                 rsp_last  <= handoff_last && handoff_valid;
             end
@@ -139,5 +146,14 @@ module ilv_response (
             rsp_data <= handoff_data;
         end
     end
+
+    // ==================================================================
+    // Assertions
+    // ==================================================================
+
+    // No word leaves while the response unit is in reset
+    no_word_in_reset: assert property (
+        @(posedge clock_root) !(rsp_valid && reset_core)
+    );
 
 endmodule

@@ -48,6 +48,8 @@ module lucknow_ilv #(
     logic       reset_half;
     logic       reset_quarter;
     logic       reset_busy;
+    logic       core_stop;
+    logic       data_stop;
     logic       datapath_reset_request;
 
     ilv_clocking u_clocking (
@@ -72,7 +74,9 @@ module lucknow_ilv #(
         .reset_data             (reset_data),
         .reset_half             (reset_half),
         .reset_quarter          (reset_quarter),
-        .reset_busy             (reset_busy)
+        .reset_busy             (reset_busy),
+        .core_stop              (core_stop),
+        .data_stop              (data_stop)
     );
 
     // ==================================================================
@@ -96,6 +100,7 @@ module lucknow_ilv #(
         .clk_core             (clock_root),
         .reset_core           (reset_core),
         .reset_data           (reset_data),
+        .data_stop            (data_stop),
         .phase                (phase),
         .enc_valid            (enc_valid),
         .enc_ready            (enc_ready),
@@ -304,6 +309,7 @@ module lucknow_ilv #(
     ilv_level_router u_level_router (
         .clk_core      (clock_root),
         .reset_data    (reset_data),
+        .data_stop     (data_stop),
         .phase         (phase),
         .rotated_valid (rotated_valid),
         .rotated_amp   (rotated_amp),
@@ -372,6 +378,7 @@ module lucknow_ilv #(
         .clock_quarter   (clock_quarter),
         .reset_core      (reset_core),
         .reset_quarter   (reset_quarter),
+        .core_stop       (core_stop),
         .response_push   (response_push),
         .response_length (response_length),
         .response_words  (response_words),
