@@ -147,23 +147,23 @@ is 0 until then (specification, section 5.3).
 
 At the ports the top must allow for the following:
 
-- A word is accepted only while ``enc_ready`` is 1. A word accepted in
-  the two or three cycles between the fall of ``rst_n`` and the fall of
-  ``enc_ready`` is lost.
+- ``rst_n`` must stay low for at least two ``clk_core`` cycles.
+- A word is accepted only while ``enc_ready`` is 1. The words accepted
+  between the fall of ``rst_n`` and the fall of ``enc_ready`` are lost
+  (specification, section 5.3).
 - After any reset the slice drops data words until the next
   ``enc_first``, so the encoder must start each frame with ``enc_first``.
   Frames in flight are lost.
 - A reset during output cuts the mapper frame short, so the mapper must
-  accept a ``map_first`` followed by fewer than 512 groups. ``map_valid``
-  is 0 while the data path is in reset, and ``rsp_valid`` is 0 while the
-  response stream is.
+  accept a ``map_first`` followed by fewer than 512 groups.
 
 The datapath reset is a control packet on the encoder link, not a pin
 (interface specification, section 4.2). It clears the core data path and
 the half domain and keeps the table, counters, configuration unit and
-response queue. ``enc_ready`` is 0 for 19 to 22 core cycles from the
-cycle after the header is accepted, and a frame offered directly behind
-the packet is accepted whole after the reset. A pin reset clears the
+response queue. ``enc_ready`` is 0 from the cycle after the header is
+accepted until the reset has ended (interface specification, section
+4.2), and a frame offered directly behind the packet is accepted whole
+after the reset. A pin reset clears the
 table, counters and response queue as well, and loads the default table.
 
 6. Floorplan and keep-out

@@ -12,7 +12,9 @@ lucknow-ilv interface
 
 All functional ports are timed against ``clk_core``. Budgets count from the
 mean clock arrival at the port registers, because the top balances the
-trees of all eight slices. Every port register is a plain core register.
+trees of all eight slices. Every port register is a plain core register,
+and every functional output is driven directly by one, so no output
+depends on an input in the same cycle.
 Inputs are driven by BUFx4_ASAP7_75t_R and outputs see a 5 fF load.
 
 The next table lists the ports by interface.
@@ -137,13 +139,22 @@ The configuration unit takes one word from the queue each quarter cycle.
 
 - Table write: the entry is checked and written, and both prefetch slots
   are refilled. ``enc_ready`` is 0 from the cycle after the payload word is
-  accepted until this is done, about 16 core cycles.
+  accepted until this is done, for 24 to 30 core cycles by the core
+  phases of the header and the payload, and for up to 31 when the header
+  is accepted in the first cycle after a datapath-reset hold. The
+  response is stored before the refill ends, so with an empty response
+  queue ``rsp_valid`` rises 12 core cycles before ``enc_ready`` returns.
+  A rejected write holds ``enc_ready`` for 8 to 14 core cycles from the
+  cycle after the payload word, and for up to 15 after a datapath-reset
+  hold.
 - Status read: a four-word response is produced. ``enc_ready`` is not held.
 - Control with ``datapath_reset``: ``enc_ready`` is 0 from the cycle after
-  the header is accepted until the datapath reset has ended, which is 19
-  to 22 core cycles, depending on the core phase of the header. A frame
-  offered directly behind the packet is therefore accepted after the
-  reset, whole. ``clear_counters`` clears all five counters.
+  the header is accepted until the datapath reset has ended. This takes
+  19 to 22 core cycles by the core phase of the header, and up to 26
+  while the configuration unit still executes an earlier packet or has
+  just ended another datapath reset. A frame offered directly behind the
+  packet is therefore accepted after the reset, whole. ``clear_counters``
+  clears all five counters.
 - Unknown opcode: a one-word error response.
 
 5. Response stream
@@ -175,6 +186,15 @@ Bits           Field             Meaning
 The next table gives the four words of a status read response. Counters
 wrap at their width. A counter is cleared by ``rst_n`` and by a control
 packet with ``clear_counters``.
+
+The counters are taken as the response is stored, 10 to 13 core cycles
+after the header is accepted by its core phase, and later when packets
+wait ahead of it. ``table_writes``, ``table_rejects`` and ``response_drops``
+follow link order. ``align_events`` and ``frames_written`` change in the
+data path, so a response can count the align events of data words
+accepted up to 11 cycles after its header, and ``frames_written`` leaves
+out a frame whose last word was accepted fewer than 2 to 5 cycles before
+the header.
 
 ======  ==========================================================
 Word    Contents
@@ -234,10 +254,14 @@ Status read and a counter update in the     The response holds the value before 
 same cycle                                  update. The order is free.
 Counter clear and a counter update in the   The counter reads 0 or 1 afterwards. The order is
 same quarter cycle                          free.
-Response produced within one quarter cycle  The free space counts the word or not, so a response
-of the receiver taking a word               that fits only with that word may be dropped. The
-                                            order is free. Every packet still gives exactly one
-                                            delivered or one dropped response.
+Response produced within one quarter cycle  The free space is taken from a quarter-cycle copy of
+of the receiver taking words                the release pointer, so every word taken in the
+                                            quarter cycle before the response is stored can still
+                                            count as used. With ``rsp_ready`` held at 1, status reads
+                                            less than six core cycles apart can therefore be
+                                            dropped (8 of 24 four-word responses at four cycles
+                                            apart, 5 or 6 at five). Every packet still gives
+                                            exactly one delivered or one dropped response.
 Response produced while the queue is full   Dropped whole and counted (section 5.4).
 Early ``enc_first`` and the prefetch        Groups 0 to 3 read entries 0 to 3 directly, so the
                                             new frame is split by the right entries.

@@ -329,14 +329,20 @@ is never reset alone, and no reset acts on the half domain without the
 core data path. The reset controller holds the datapath reset for at least
 8 core cycles and releases it at a quarter edge.
 
-A reset during output cuts the mapper frame short, so ``map_first`` can be
-followed by fewer than 512 groups. A word accepted in the two or three
-cycles between the fall of ``rst_n`` and the fall of ``enc_ready`` is lost.
+Counting the core cycle in which ``rst_n`` falls as cycle 0,
+``enc_ready``, ``map_valid`` and ``rsp_valid`` are 0 from cycle 3 until the
+domains are released, so the words accepted in cycles 0 to 2 are lost.
+A fall within the setup time of the synchronizer's first flop can be
+taken one cycle later.
 
-While any reset is active behind the encoder link, ``enc_ready`` is 0.
-``map_valid`` is 0 while the data path is in reset and ``rsp_valid`` is 0
-while the response stream is. After any reset the slice drops data words
-until the next ``enc_first``. Frames in flight are lost.
+Each port register is cleared one cycle ahead of the reset behind it,
+so ``enc_ready`` is 0 in every cycle in which the ingress or the
+configuration queue is in reset, ``map_valid`` in every cycle in which
+the data path is, and ``rsp_valid`` in every cycle in which the response
+stream is. A reset during output cuts the mapper frame short, so
+``map_first`` can be followed by fewer than 512 groups. After any reset
+the slice drops data words until the next ``enc_first``. Frames in flight
+are lost.
 
 5.4 Timing constraints
 ----------------------

@@ -142,7 +142,10 @@ RTL reading merged them and failed the random compare of run main6.
 
 The next table gives the targets against the measured figures, from
 the sign-off of run main8 (runs/signoff.csv) unless another run is
-named.
+named. The paths to and from the banks are timed on the kit's
+typical-only Liberty view of fakeram_256x64, derated at every corner,
+so the setup, hold and cross-ratio skew figures, which include those
+paths, are estimates (integration notes, section 9).
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
@@ -151,14 +154,14 @@ named.
 | Coverage | 90% of lines and branches | 100% and 100% | sign-off coverage |
 | Mutants caught | 85% of 30, 70% of 20 in control | 100%, 95% (19 of 20; the survivor is listed in tb/README.rst) | sign-off mutants |
 | Bench on the final netlist, equivalence, RTL match | pass | pass | sign-off gatesim, equiv, rtl |
-| Setup at SS, every mode | no violation | +5.7 ps: met in every mode and corner | sign-off slack |
-| Hold at SS, TT and FF, every mode | no violation | +4.0 ps at SS, +3.1 ps at TT, +0.9 ps at FF, func and shift alike: met | sign-off slack |
+| Setup at SS, every mode | no violation | +5.7 ps: met in every mode and corner (estimate) | sign-off slack |
+| Hold at SS, TT and FF, every mode | no violation | +4.0 ps at SS, +3.1 ps at TT, +0.9 ps at FF, func and shift alike: met (estimate) | sign-off slack |
 | Port skew at clk_core | 44.4 ps | 35.7 ps at SS, 25.0 at TT, 20.2 at FF (518 port registers): met | sign-off clocks |
 | Clock slew | 60 ps | 46.4 ps at TT, 0 of 15,100 pins over: met | sign-off clocks |
 | Slew, capacitance, port buffers | Liberty and SDC limits | met, every switching port buffered | sign-off electrical |
 | Insertion delay at SS (mean) | 350 ps core, 420 ps divided, within 5% | 355.1 core, 407.1 half, 423.5 quarter: met | `make clock-report-final` |
 | Skew within a domain | 80 ps at SS and FF | core 71.1, half 22.8, quarter 24.2 at SS; 37.7, 18.7, 26.6 at FF: met | `make clock-report-final` |
-| Cross-ratio skew | 80 ps at SS and FF | at most 46.5 ps (quarter to core at SS); at most 30.1 at FF: met (doc/clock_report.rst) | `make clock-report-final` |
+| Cross-ratio skew | 80 ps at SS and FF | at most 46.5 ps (quarter to core at SS); at most 30.1 at FF: met (estimate; doc/clock_report.rst) | `make clock-report-final` |
 | Routing | no marker, open or short | clean: 0 violations, 0 opens of 96,180 nets, 739,436 um | sign-off routing |
 | DRC, LVS | clean | DRC clean (the markers of the kinds that a stock block has are allowed by the check); LVS trace clean, no opens or shorts (the kit has no LVS deck) | sign-off drc, lvs |
 | Static IR drop | 2% per rail | 1.53% VDD, 1.42% VSS: met | sign-off ir |
