@@ -262,7 +262,9 @@ severity was found. The next table gives the faults and their outcome.
        by a reset were not described.
      - low
      - Specification section 5.3 and interface section 3 state both.
-     - Bench run ``pin_reset``.
+     - Bench run ``pin_reset``, whose reset-fall check counts the words
+       taken after each fall of ``rst_n`` at every core phase, for
+       8-cycle and 2-cycle pulses.
    * - R11
      - The floorplan section derived no figures.
      - low

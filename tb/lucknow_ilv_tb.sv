@@ -20,8 +20,12 @@ module lucknow_ilv_tb;
   localparam int STALL_LIMIT    = 48;
   localparam int RESET_SETTLE   = 8;
   localparam int PIN_STRETCH    = 24;
+  localparam int FALL_STOP      = 3;
+  localparam int FALL_LEAST     = 2;
+  localparam int FALL_MOST      = 3;
   localparam int DATAPATH_HOLD  = 19;
   localparam int DATAPATH_MOST  = 22;
+  localparam int DATAPATH_QUIET = 9;
   localparam int MAX_MESSAGES   = 25;
   localparam int MAX_ERRORS     = 200;
 
@@ -150,12 +154,25 @@ module lucknow_ilv_tb;
   bit           pin_window;
   int           pin_start;
   int           pin_release;
+  int           pin_return;
   bit           datapath_window;
   int           datapath_start;
+  int           datapath_map_last;
   int           datapath_low_least = 1000;
   int           datapath_low_most  = 0;
   bit           stall_window;
   int           stall_start;
+
+  // transfers and port stops after a fall of rst_n
+  bit           fall_watch;
+  int           fall_phase;
+  int           fall_length;
+  int           fall_taken;
+  bit           fall_ready_reported;
+  bit           fall_map_reported;
+  bit           fall_response_reported;
+  int           falls_in_frame;
+  int           falls_with_response;
 
   // ingress and table model
   int           entries;
@@ -604,6 +621,7 @@ module lucknow_ilv_tb;
           word_count = 0;
           datapath_window = 1'b1;
           datapath_start = cycle;
+          datapath_map_last = -1000000;
           foreach (frame_events[k]) begin
             if (frame_events[k].cycle > cycle - COUNTER_MARGIN) begin
               frame_events[k].certain = 1'b0;
@@ -923,6 +941,7 @@ module lucknow_ilv_tb;
                        cycle - pin_release, PIN_STRETCH));
       end
       pin_window = 1'b0;
+      pin_return = cycle;
       model_pin_reset();
       monitors_on = 1'b1;
       note($sformatf("reset ended, enc_ready after %0d cycles", cycle - pin_release));
@@ -945,8 +964,65 @@ module lucknow_ilv_tb;
     end
   endfunction
 
+  // Two or three words may be taken from the cycle of the fall on, and the
+  // port valids must be 0 from cycle 3 until enc_ready returns
+  function automatic void check_pin_fall();
+    int offset;
+    string where;
+    offset = cycle - pin_start;
+    where = $sformatf("cycle %0d after rst_n fell at phase %0d, low for %0d cycles",
+                      offset, fall_phase, fall_length);
+
+    // state at the fall
+    if (offset == 0) begin
+      if (map_valid === 1'b1) begin
+        falls_in_frame = falls_in_frame + 1;
+      end
+      if (rsp_valid === 1'b1) begin
+        falls_with_response = falls_with_response + 1;
+      end
+    end
+
+    // outputs stopped
+    if (offset >= FALL_STOP) begin
+      if (map_valid !== 1'b0 && !fall_map_reported) begin
+        fail({"map_valid high in ", where});
+        fall_map_reported = 1'b1;
+      end
+      if (rsp_valid !== 1'b0 && !fall_response_reported) begin
+        fail({"rsp_valid high in ", where});
+        fall_response_reported = 1'b1;
+      end
+    end
+
+    // return after the stretch
+    if (offset >= FALL_STOP && rst_n === 1'b1 && cycle - pin_release >= PIN_STRETCH
+        && enc_ready === 1'b1) begin
+      if (fall_taken < FALL_LEAST || fall_taken > FALL_MOST) begin
+        fail($sformatf("%0d words taken after rst_n fell at phase %0d, low for %0d cycles, expected %0d to %0d",
+                       fall_taken, fall_phase, fall_length, FALL_LEAST, FALL_MOST));
+      end
+      note($sformatf("rst_n fell at phase %0d for %0d cycles, %0d words taken",
+                     fall_phase, fall_length, fall_taken));
+      fall_watch = 1'b0;
+      return;
+    end
+
+    // transfers and gaps
+    if (enc_valid === 1'b1 && enc_ready === 1'b1) begin
+      fall_taken = fall_taken + 1;
+    end
+    if (offset >= FALL_STOP && enc_ready !== 1'b0 && !fall_ready_reported) begin
+      fail({"enc_ready high in ", where});
+      fall_ready_reported = 1'b1;
+    end
+  endfunction
+
   function automatic void check_stalls();
     if (datapath_window) begin
+      if (map_valid === 1'b1) begin
+        datapath_map_last = cycle;
+      end
       if (cycle == datapath_start + 1 && enc_ready !== 1'b0) begin
         fail("enc_ready high in the cycle after a datapath reset packet");
       end
@@ -958,6 +1034,13 @@ module lucknow_ilv_tb;
         if (cycle - datapath_start - 1 > DATAPATH_MOST) begin
           fail($sformatf("enc_ready low for %0d cycles after a datapath reset packet",
                          cycle - datapath_start - 1));
+        end
+        // The reset lasts at least 8 cycles and its last cycle is the
+        // second before enc_ready returns, so map_valid is 0 in the 9
+        // cycles before the return
+        if (cycle - datapath_map_last <= DATAPATH_QUIET) begin
+          fail($sformatf("map_valid high %0d cycles before enc_ready returned after a datapath reset packet",
+                         cycle - datapath_map_last));
         end
         datapath_window = 1'b0;
         if (in_frame) begin
@@ -1068,6 +1151,9 @@ module lucknow_ilv_tb;
   task automatic sample();
     if (cycle >= RESET_SETTLE) begin
       check_unknowns();
+    end
+    if (fall_watch) begin
+      check_pin_fall();
     end
     if (pin_window) begin
       check_pin_window();
@@ -1211,14 +1297,87 @@ module lucknow_ilv_tb;
     end
   endtask
 
-  task automatic pin_reset(int low_cycles);
+  // The first cycle of enc_ready after a pin reset is phase 1, one core
+  // cycle after the quarter edge that releases the domains
+  function automatic int core_phase(int at);
+    return (at - pin_return + 1) % 4;
+  endfunction
+
+  // one letter a word: D data, S status read, U unknown opcode
+  task automatic offer_words(string pattern);
+    link_queue.delete();
+    for (int k = 0; k < pattern.len(); k++) begin
+      case (pattern[k])
+        "S":     push_status_read();
+        "U":     push_unknown(4'd9);
+        default: push_data(1'b0, random_word());
+      endcase
+    end
+  endtask
+
+  // rst_n falls and rises with the link inputs, the fall in a core cycle of
+  // the given phase, and a pattern replaces the queued words from the fall
+  task automatic pin_reset(int low_cycles, int phase, string pattern = "");
+    while (core_phase(cycle + 1) != phase) begin
+      @(sampled);
+    end
+    if (pattern.len() > 0) begin
+      offer_words(pattern);
+    end
+
+    // fall
+    @(posedge clk_core);
+    #0.05;
     rst_n = 1'b0;
     pin_start = cycle;
     pin_window = 1'b1;
     pin_release = cycle + 1000000;
-    wait_cycles(low_cycles);
+    fall_watch = 1'b1;
+    fall_phase = phase;
+    fall_length = low_cycles;
+    fall_taken = 0;
+    fall_ready_reported = 1'b0;
+    fall_map_reported = 1'b0;
+    fall_response_reported = 1'b0;
+
+    // rise
+    repeat (low_cycles) @(posedge clk_core);
+    #0.05;
     rst_n = 1'b1;
     pin_release = cycle;
+    @(sampled);
+  endtask
+
+  // a word offered in every cycle across the fall, and optionally a
+  // response held at the port by rsp_ready low
+  task automatic pin_reset_offered(int low_cycles, int phase, string pattern, bit hold_response);
+    int start;
+    if (hold_response) begin
+      ready_percent = 0;
+      holding = 1'b1;
+      held_words = 0;
+      push_status_read();
+      start = cycle;
+      while (rsp_valid !== 1'b1 || rsp_ready !== 1'b0) begin
+        if (cycle > start + 200) begin
+          fail("no response held before the fall of rst_n");
+          break;
+        end
+        @(sampled);
+      end
+    end
+
+    // lead-in covers the wait for the phase
+    for (int w = 0; w < 8; w++) begin
+      push_data(1'b0, random_word());
+    end
+    pin_reset(low_cycles, phase, pattern);
+    while (pin_window || fall_watch) begin
+      @(sampled);
+    end
+    holding = 1'b0;
+    ready_percent = 100;
+    wait_quiet();
   endtask
 
   task automatic learn_entries();
@@ -1438,7 +1597,8 @@ module lucknow_ilv_tb;
     end
   endtask
 
-  // rst_n in mid-traffic, then a word in the first ready cycle
+  // rst_n at each core phase with the link busy, then a word in the first
+  // ready cycle
   task automatic run_pin_reset();
     learn_entries();
     for (int e = 0; e < 4; e++) begin
@@ -1446,7 +1606,7 @@ module lucknow_ilv_tb;
     end
     wait_link_idle();
 
-    // a held response that the reset must discard
+    // phase 0 in mid-frame, with a held response that the reset must discard
     ready_percent = 0;
     holding = 1'b1;
     held_words = 0;
@@ -1458,29 +1618,46 @@ module lucknow_ilv_tb;
       end
     end
     wait_data_accepted(FRAME_WORDS + 260);
-    pin_reset(8);
+    pin_reset(8, 0);
     link_flush();
     push_frame();
-    while (pin_window) @(sampled);
+    while (pin_window || fall_watch) @(sampled);
     holding = 1'b0;
     ready_percent = 100;
     push_status_read();
     wait_quiet();
+
+    // eight cycles low at the other phases, configuration words in the fall
+    pin_reset_offered(8, 1, "DSDSDDDD", 1'b0);
+    pin_reset_offered(8, 2, "SDDUDDDD", 1'b0);
+    pin_reset_offered(8, 3, "DDSDDDDD", 1'b0);
+
+    // shortest pulse at each phase
+    pin_reset_offered(2, 0, "DDDDDDDD", 1'b1);
+    pin_reset_offered(2, 1, "DDDSDDDD", 1'b0);
+    pin_reset_offered(2, 2, "DDDDSDDD", 1'b0);
+    pin_reset_offered(2, 3, "DUDDDDDD", 1'b1);
 
     // short pulse, status read first after it
     for (int w = 0; w < 300; w++) begin
       push_data(w == 0, random_word());
     end
     wait_data_accepted(data_accepted + 120);
-    pin_reset(3);
+    pin_reset(3, 2);
     link_flush();
     push_status_read();
     push_frame();
     push_status_read();
-    while (pin_window) @(sampled);
+    while (pin_window || fall_watch) @(sampled);
     wait_quiet();
     if (frames_delivered != 2) begin
       fail($sformatf("%0d of 2 frames delivered after resets", frames_delivered));
+    end
+    if (falls_in_frame == 0) begin
+      fail("no fall of rst_n while map_valid was high");
+    end
+    if (falls_with_response == 0) begin
+      fail("no fall of rst_n while rsp_valid was high");
     end
   endtask
 
@@ -1668,10 +1845,21 @@ module lucknow_ilv_tb;
     pin_window = 1'b0;
     pin_start = 0;
     pin_release = 0;
+    pin_return = 0;
     datapath_window = 1'b0;
     datapath_start = 0;
+    datapath_map_last = -1000000;
     stall_window = 1'b0;
     stall_start = 0;
+    fall_watch = 1'b0;
+    fall_phase = 0;
+    fall_length = 0;
+    fall_taken = 0;
+    fall_ready_reported = 1'b0;
+    fall_map_reported = 1'b0;
+    fall_response_reported = 1'b0;
+    falls_in_frame = 0;
+    falls_with_response = 0;
     entries = 64;
     entries_known = 1'b0;
     aligned = 1'b0;
