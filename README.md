@@ -18,16 +18,23 @@ strip (`make picture`).
 
 ## Status
 
-**SIGNOFF PASS, not yet repeated from an empty build folder.** Run
-main8 (RTL of commit a47840a, flow of commit 11ec39c up to detailed
-routing and of commit 7d0bc16 for the ECO and final stages) was built
+**Not signed off at the current RTL.** Commit d7cfb6f changed the RTL
+after run main8's sign-off: the port registers `enc_ready`, `map_valid`
+and `rsp_valid` are cleared from the cycle after the pin synchronizer's
+output falls and a cycle ahead of every domain reset (specification,
+section 5.3). Run rel8 is the layout and sign-off of that RTL.
+
+The earlier layout was signed off: run main8 (RTL of commit a47840a,
+flow of commit 11ec39c up to detailed routing and of commit 7d0bc16 for
+the ECO and final stages) was built
 stage by stage in the working build folder as those commits landed,
 from run main7's placed database, and judged by `make signoff
 SIGNOFF_FLAGS="--record -j 12"` with signoff/pending empty: `SIGNOFF
 PASS lucknow_ilv: 28 passed; not applicable: frozen, antenna, rebuilt,
 levels, faults, record`. The project's own scripts passed as listed in
-the table (runs/route.rst, sections 21 to 24). The README's figures
-come from that run.
+the table (runs/route.rst, sections 21 to 24). The README's targets
+table comes from that run, of the RTL before commit d7cfb6f, and was
+not repeated from an empty build folder.
 
 Seven release runs from an empty build folder did not reach SIGNOFF
 PASS, so release 1.0 and its v1.0 tag are not made:
