@@ -15,7 +15,9 @@
 # times them:
 #   clock       routed.odb     -> eco_clock.odb  SS, func: clock buffers
 #                                 of port registers far from the clk_core
-#                                 mean one flavour faster or slower
+#                                 mean, and the upper buffers of a divided
+#                                 domain far from its target, one flavour
+#                                 faster or slower
 #   setup       eco_clock.odb  -> eco_setup.odb  SS, func: faster flavours,
 #                                 5 ps in hand, on failing setup paths (repair_timing,
 #                                 move vt_swap); lists every cell on a
@@ -599,6 +601,110 @@ if {$eco_step eq "insert"} {
         read_spef -corner $corner $spef
     }
     utl::info FLW 127 "$clock_swaps clock buffer swaps for port skew."
+
+    # Divided domains
+    # On run rel8's routed database the clk_quarter mean read 448.2 ps at
+    # SS (420 +- 5%), 28 ps above the close step's global routes, and the
+    # stage behind the domain's drive net alone took 21.6 ps more. A
+    # divided domain whose mean stands more than divided_aim from its
+    # target gets the buffers under its gate one flavour faster or slower,
+    # one level a round from the gate down, so that its sinks move alike.
+    # On that database the drive buffer and the two buffers below it, made
+    # SLVT, took the domain's registers 12 to 15 ps earlier.
+    set divided_aim    10.0
+    set divided_levels 4
+    set divided_swaps  0
+    foreach {clock target} {clk_half 420 clk_quarter 420} {
+        set sinks {}
+        foreach inst [$block getInsts] {
+            set stored [stored_target $inst]
+            if {[llength $stored] == 0 || [lindex $stored 0] ne $clock} {
+                continue
+            }
+            foreach pin {CLK clk} {
+                set iterm [$inst findITerm $pin]
+                if {$iterm ne "NULL"} {
+                    lappend sinks $iterm
+                    break
+                }
+            }
+        }
+        if {[llength $sinks] == 0} {
+            utl::error FLW 155 "No $clock sink keeps a clock target."
+        }
+
+        # The domain's gate is the last gate above a sink
+        set gate ""
+        set driver [[[lindex $sinks 0] getNet] getFirstOutput]
+        while {$driver ne "NULL"} {
+            set inst [$driver getInst]
+            if {[is_clock_gate $inst]} {
+                set gate $inst
+                set input [$inst findITerm CLK]
+            } elseif {[is_clock_buffer $inst]} {
+                set input [$inst findITerm A]
+            } else {
+                break
+            }
+            set driver [[$input getNet] getFirstOutput]
+        }
+        if {$gate eq ""} {
+            utl::error FLW 156 "No clock gate drives the $clock tree."
+        }
+
+        # Buffer levels under the gate, down to the next gates
+        set levels {}
+        set frontier {}
+        foreach iterm [net_loads [[$gate findITerm GCLK] getNet]] {
+            if {[is_clock_buffer [$iterm getInst]]} {
+                lappend frontier [$iterm getInst]
+            }
+        }
+        while {[llength $frontier] > 0 && [llength $levels] < $divided_levels} {
+            lappend levels $frontier
+            set next {}
+            foreach buffer $frontier {
+                foreach iterm [net_loads [[$buffer findITerm Y] getNet]] {
+                    if {[is_clock_buffer [$iterm getInst]]} {
+                        lappend next [$iterm getInst]
+                    }
+                }
+            }
+            set frontier $next
+        }
+
+        for {set round 0} {1} {incr round} {
+            sta::find_timing
+            set total 0.0
+            foreach iterm $sinks {
+                set insertion [pin_insertion [sta_pin $iterm] $clock slow]
+                if {$insertion eq ""} {
+                    utl::error FLW 157 "[[$iterm getInst] getName] has no $clock arrival."
+                }
+                set total [expr {$total + $insertion}]
+            }
+            set offset [expr {$total / [llength $sinks] - $target}]
+            set swapped 0
+            if {abs($offset) > $divided_aim && $round < [llength $levels]} {
+                set step [expr {$offset > 0 ? -1 : 1}]
+                foreach buffer [lindex $levels $round] {
+                    set twin_master [twin [[$buffer getMaster] getName] $step]
+                    if {$twin_master ne ""} {
+                        swap_to [$buffer getName] $twin_master
+                        incr swapped
+                    }
+                }
+            }
+            utl::info FLW 158 [format "%s round %d: mean %+.1f ps from %d at SS over %d sinks, %d buffers swapped." \
+                                   $clock $round $offset $target [llength $sinks] $swapped]
+            if {$swapped == 0 && (abs($offset) <= $divided_aim || $round >= [llength $levels] - 1)} {
+                break
+            }
+            incr divided_swaps $swapped
+            read_spef -corner $corner $spef
+        }
+    }
+    utl::info FLW 159 "$divided_swaps clock buffer swaps in the divided domains."
 
 } elseif {$eco_step eq "setup"} {
 
