@@ -1,17 +1,17 @@
 .. ======================================================================
 .. clock_report.rst
-.. Cross-ratio skew report of run main8
+.. Cross-ratio skew report of run rel8
 .. ======================================================================
 
 ==============================
 lucknow-ilv clock skew report
 ==============================
 
-This is an excerpt of the clock report of run main8 (``make
+This is an excerpt of the clock report of run rel8 (``make
 clock-report-final``, scripts/clock_report.tcl, run by ``make
 signoff``), taken on the final database with its extracted parasitics.
-The flow is that of commit 11ec39c up to detailed routing and of commit
-7d0bc16 for the ECO and final stages; the same database signed off with
+The run is a clean build of commit d7cfb6f up to detailed routing and
+of commit 50e90f0 from the ECO on; the same database signed off with
 SIGNOFF PASS. Insertion is the mean of early and late arrival from the
 ``clk_core`` pin, in ps. The limits are 80 ps of skew within a domain
 and in each cross-ratio group, at SS and at FF, and mean insertions of
@@ -26,9 +26,9 @@ Domain       Sinks  SS                              FF
 -----------  -----  ------------------------------  ------------------------------
 \            \      Mean    Min     Max     Skew    Mean    Min     Max     Skew
 ===========  =====  ======  ======  ======  ======  ======  ======  ======  ======
-clk_core      7143   355.1   330.5   401.6    71.1   217.2   202.0   239.6    37.7
-clk_half       868   407.1   394.4   417.2    22.8   242.6   233.5   252.3    18.7
-clk_quarter   7113   423.5   413.2   437.4    24.2   243.7   232.7   259.3    26.6
+clk_core      7143   355.1   326.8   394.7    67.9   218.7   200.4   236.3    36.0
+clk_half       868   414.7   378.1   425.7    47.6   247.0   224.9   261.3    36.4
+clk_quarter   7113   427.0   396.4   442.6    46.2   268.1   240.9   284.2    43.2
 ===========  =====  ======  ======  ======  ======  ======  ======  ======  ======
 
 The core domain holds three trim groups: the core registers (350 ps),
@@ -48,10 +48,10 @@ Group          Paths  Pairs  SS                      FF
 -------------  -----  -----  ----------------------  ----------------------
 \              \      \      Late    Early   Worst   Late    Early   Worst
 =============  =====  =====  ======  ======  ======  ======  ======  ======
-core->half       823    913    26.5    -5.4    26.5    26.9    -0.2    26.9
-half->core       397   1162    -9.0   -44.3    44.3    -9.5   -30.0    30.0
-core->quarter   6723   7394    45.9    21.7    45.9    29.9     3.3    29.9
-quarter->core    299   1622   -21.0   -46.5    46.5    -1.2   -30.1    30.1
+core->half       823    913    46.2    17.2    46.2    33.3     8.6    33.3
+half->core       397   1162     8.0   -49.8    49.8    10.0   -34.7    34.7
+core->quarter   6723   7394    52.1     3.8    52.1    54.8     8.0    54.8
+quarter->core    302   1625    -7.0   -65.1    65.1    -7.6   -51.3    51.3
 =============  =====  =====  ======  ======  ======  ======  ======  ======
 
 The register pairs that set the late and early figures at SS:
@@ -59,12 +59,12 @@ The register pairs that set the late and early figures at SS:
 =============  =====  ==============================================================================
 Group          Bound  Launch and capture (SS)
 =============  =====  ==============================================================================
-core->half     late   u_bank_writer.write_amp[113]_reg to u_frame_buffer.write_data[113]_reg
-core->half     early  u_bank_writer.write_address[0]_reg to u_frame_buffer.address[88]_reg
-half->core     late   u_frame_buffer.read_valid_reg to u_derotator.captured_valid_reg
-half->core     early  u_frame_buffer.g_read_set[2].copy_reg to u_derotator.captured_data[147]_reg
-core->quarter  late   u_reset.reset_quarter_reg to u_schedule_table.g_entry[15].masks[37]_reg
-core->quarter  early  u_reset.reset_quarter_reg to u_schedule_table.g_entry[6].masks[0]_reg
-quarter->core  late   u_schedule_table.g_entry[3].masks[84]_reg to u_splitter.group_masks[36]_reg
-quarter->core  early  u_schedule_table.g_entry[0].masks[36]_reg to u_splitter.mask[36]_reg
+core->half     late   u_bank_writer.write_amp[48]_reg to u_frame_buffer.write_data[432]_reg
+core->half     early  u_bank_writer.write_sign[67]_reg to u_frame_buffer.write_data[707]_reg
+half->core     late   u_frame_buffer.g_set[1].buffer_set.g_bank[5].sram.macro to u_derotator.captured_data[361]_reg
+half->core     early  u_frame_buffer.g_read_set[0].copy_reg to u_derotator.captured_data[9]_reg
+core->quarter  late   u_reset.reset_quarter_reg to u_schedule_table.g_entry[22].masks[23]_reg
+core->quarter  early  u_bank_writer.frames_written[10]_reg to u_response.g_place[7].place_data[10]_reg
+quarter->core  late   u_config.clear_counters_reg to u_bank_writer.frames_written[10]_reg
+quarter->core  early  u_schedule_table.g_entry[1].masks[92]_reg to u_splitter.group_masks[44]_reg
 =============  =====  ==============================================================================

@@ -15,8 +15,8 @@ ASAP7 block with twelve fakeram_256x64 SRAMs inside. Each ``clk_core``
 cycle at 1.125 GHz it takes one 192-bit word from the FEC encoder and
 delivers 16 PCS-64QAM symbols to the symbol mapper. The top places eight
 slices and balances their clock trees. The outline is a rectangle 1.2
-wide to 1 high with a 2.16 um margin around the core. Run main8's die is
-214.542 x 179.010 um (38,405 um2), against a goal of at most 38,435 um2.
+wide to 1 high with a 2.16 um margin around the core. Run rel8's die is
+214.596 x 179.010 um (38,415 um2), against a goal of at most 38,435 um2.
 
 The function is given in the specification, and the ports, packets and
 responses in the interface specification.
@@ -69,20 +69,20 @@ latest measured means, in ps.
 =============  ===========  ===========  ===========  ===========
 Domain         Target (SS)  SS           TT           FF
 =============  ===========  ===========  ===========  ===========
-clk_core       350          355.1        266.6        217.2
-clk_half       420          407.1        302.5        242.6
-clk_quarter    420          423.5        308.2        243.7
-scan_clk       (none)       414.4        306.0        244.9
+clk_core       350          355.1        267.4        218.7
+clk_half       420          414.7        308.7        247.0
+clk_quarter    420          427.0        324.5        268.1
+scan_clk       (none)       416.1        314.2        257.3
 =============  ===========  ===========  ===========  ===========
 
-The SS and FF figures of the three functional clocks are run main8's
+The SS and FF figures of the three functional clocks are run rel8's
 clock report on the extracted database (doc/clock_report.rst). The TT
 figures and those of ``scan_clk`` are the mean clock arrivals of run
-main8's sign-off at the register clock pins (runs/signoff.csv).
+rel8's sign-off at the register clock pins.
 
 Sign-off holds every port register within 44.4 ps of its domain's mean
-arrival. Run main8 met it at every corner: 35.7 ps at SS, 25.0 ps at
-TT and 20.2 ps at FF on 518 port registers.
+arrival. Run rel8 met it at every corner: 25.6 ps at SS, 17.5 ps at
+TT and 12.9 ps at FF on 518 port registers.
 
 The root multiplexer selects ``scan_clk`` while ``scan_mode`` and
 ``scan_en`` are both 1, and ``clk_core`` otherwise. For scan capture the
@@ -133,7 +133,7 @@ and have no budget.
 
 Every data input enters the block through a buffer of its own, and every
 output whose net meets logic inside the block leaves through a buffer.
-Run main8 passed sign-off's port buffer items.
+Run rel8 passed sign-off's port buffer items.
 
 5. Resets
 =========
@@ -173,7 +173,7 @@ The twelve SRAMs stand in four columns of three in the middle of the
 die. The gap between the second and third columns holds a 20 x 20 um
 keep-out for the process and thermal monitor. Its centre lies at 55% of
 the die width from the west edge and 60% of the die height from the
-south edge, which is about (118.0, 107.4) um on run main8's outline.
+south edge, which is about (118.0, 107.4) um on run rel8's outline.
 
 The keep-out is a placement blockage with routing obstructions on M1,
 M2, M3 and M4. The standard-cell rows are cut around it with a 2 um
@@ -205,9 +205,9 @@ Over each SRAM, M5 straps at a 2.16 um pitch cross the macro's own M4
 rails and meet the core M6 straps, with a 2 um halo.
 
 The static drop inside the block is limited to 2% of each rail, counting
-1.5 mW for each SRAM while it is accessed. Run main8's sign-off read
-1.53% on VDD and 1.42% on VSS. The top's own drop to the M9 pins comes
-on top of this share. Run main8 drew 71.6 mW at TT on the workload.
+1.5 mW for each SRAM while it is accessed. Run rel8's sign-off read
+1.20% on VDD and 1.15% on VSS. The top's own drop to the M9 pins comes
+on top of this share. Run rel8 drew 70.6 mW at TT on the workload.
 
 8. Test
 =======
@@ -222,20 +222,20 @@ SRAMs are held idle while ``scan_en`` is 1.
 
 The chains are shared among the domains so that the longest chain is as
 short as possible, and are numbered in the order of the table below. The
-table gives the chains of run main.
+table gives the chains of run rel8.
 
 ==============  ============  ======  ======  ============
 Chains          Domain        Count   Flops   Length
 ==============  ============  ======  ======  ============
 0 to 14         clk_core      15      7,143   476 to 477
-15 and 16       clk_half      2       839     419 to 420
+15 and 16       clk_half      2       844     422
 17 to 31        clk_quarter   15      7,113   474 to 475
 ==============  ============  ======  ======  ============
 
 The scan flops (SDFHx1) have an inverting output only, so the data
-inverts at every flop of a chain. In run main7 the scan shift on the
+inverts at every flop of a chain. In run rel8 the scan shift on the
 routed netlist flushed 32 of 32 chains (15,100 flops, lengths 422 to
-477), and its capture changed 3,234 flops with none unknown.
+477), and its capture changed 5,734 flops with none unknown.
 
 9. SRAM model
 =============

@@ -83,6 +83,11 @@ rel5      c76d1d6      detailed route, stop   not run     not run      not run  
 rel6      34c9c13      global route, close    +10.4       0            +5.9        0         none   38,405
 rel7      1c155d7      global route, close    +10.2       0            +7.4        0         none   38,405
 rel7      1c155d7      detailed route, stop   not run     not run      not run     0         1      38,405
+rel8      d7cfb6f      global route, close    +12.0       0            +6.4        0         none   38,415
+rel8      d7cfb6f      detailed route         -27.2       not kept     -3.6        0         0      38,415
+rel8      d7cfb6f      ECO, clock and swaps   +8.0        0            +4.4        0         0      38,415
+rel8      35e8acb      sign-off, routed       +8.0        0            +2.8 FF     0         0      38,415
+rel8      50e90f0      sign-off, routed       +8.0        0            +2.8 FF     0         0      38,415
 ========  ===========  =====================  ==========  ===========  ==========  ========  =====  ============
 
 Runs e64, e32 and e32_nt were made while the flow scripts were being
@@ -146,3 +151,14 @@ iteration 35 to 50 and was stopped by hand in iteration 51, since the
 run could not reach sign-off within the session; its detailed-route row
 gives the violation count of iteration 50, and no timing was run on
 it.
+
+Run rel8 is the eighth release run from an empty build folder, at
+commit d7cfb6f, the first of the RTL with the port stops (route.rst,
+section 33). The bench and documents of the commits up to 35e8acb were
+pulled into the clone before its sign-off stage, which changed no
+stage input. Its detailed-route row is read from the ECO clock step's
+first timing. Sign-off passed, and the project's clock report on the
+final database missed the clk_quarter insertion and the quarter-to-core
+group at SS; its stages from the ECO on were then run again at commit
+50e90f0, whose sign-off and project scripts all passed. That second
+pass is release 1.0.
