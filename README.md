@@ -172,7 +172,9 @@ e297a76 in 20 min 6 s beside run rel7's detailed routing, of commits
 8fbdd5a and c76d1d6 in 16 min 27 s and 16 min 10 s beside run rel5's,
 and of commit db8e16c in 18 min 46 s on an otherwise idle machine, and
 of commit b5ed8c4 (the RTL and bench of release 1.0) in 25 min 39 s at
-nice 19 beside run rel8's global routing.
+nice 19 beside run rel8's global routing, and of commit 7f3aead in 26
+min 21 s on an otherwise idle machine, where placement alone took 14
+min 22 s. The later commits change README.md alone.
 
 `ONLY=1` runs a target's own stages on the databases already built,
 without checking the stages before it.
